@@ -1,0 +1,259 @@
+jubbah-itp implementation plan
+==============================
+
+jubbah-itp predicts the target of indirect branches for one core of a 96-core server chip. It is hardened as one flat ASAP7 block, ``jubbah_itp``, that closes at 850 MHz at the SS corner (0.63 V, 100 C). The fetch unit sends one request per cycle with a 48-bit PC and receives, five cycles later, a hit flag and a 46-bit word-aligned target. The fetch unit also reports the outcome of every fetch block, and the back end resolves every predicted block. Seven to nine tables are read for each request. Tagged tables are indexed and tagged with a hash of the PC and of one of three speculative histories (global direction, path of taken targets, call stack). A PC-indexed base table answers when no tagged table hits, and a per-branch chooser picks between the history kinds that hit.
+
+This document is the functional specification and the implementation plan. Port-level behaviour, including every case in which requests meet on one resource, is in the interface specification (doc/interface.rst). The reference model (model/) follows this document bit for bit.
+
+Parameters
+----------
+
+``TAGGED_TABLES`` is a parameter of the top with the range 4 to 8 and the default 6. The package ``itp_pkg`` holds the table list of every count, in the order below. Tables are numbered from 0 in this order, and within a kind they are in order of increasing history length.
+
+.. list-table:: Tagged tables for each count
+   :header-rows: 1
+
+   * - ``TAGGED_TABLES``
+     - Global direction (bits)
+     - Path (taken targets)
+     - Call stack (frames)
+   * - 4
+     - 40, 640
+     - 12
+     - 12
+   * - 5
+     - 40, 640
+     - 6, 16
+     - 12
+   * - 6
+     - 40, 640
+     - 6, 16
+     - 4, 16
+   * - 7
+     - 24, 160, 640
+     - 6, 16
+     - 4, 16
+   * - 8
+     - 24, 160, 640
+     - 4, 8, 16
+     - 4, 16
+
+The design count is 6 until the first synthesis has been measured (runs/).
+
+Notation
+--------
+
+``w`` is the word address of a PC, bits 47 to 2 (46 bits). A target is always such a word address. Bits 1 and 0 of a PC are not used. ``rotl_W(x, n)`` rotates a W-bit value left by n places. ``nz(x)`` is x, or 1 when x is 0.
+
+Three folds of a 46-bit value are used throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Definition
+   * - ``f7(v)``
+     - 7
+     - ``v[6:0] ^ v[13:7] ^ v[20:14] ^ v[27:21] ^ v[34:28] ^ v[41:35] ^ {3'b0, v[45:42]}``
+   * - ``f10(v)``
+     - 10
+     - ``v[9:0] ^ v[19:10] ^ v[29:20] ^ v[39:30] ^ {4'b0, v[45:40]}``
+   * - ``f13(v)``
+     - 13
+     - ``v[12:0] ^ v[25:13] ^ v[38:26] ^ {6'b0, v[45:39]}``
+
+The compressed form of a target ``t`` is ``c(t) = f7(t)``.
+
+Histories
+---------
+
+Every accepted outcome report changes the three histories in this order:
+
+1. Direction: the bit ``fetch_hist_taken`` is shifted in.
+2. Path: if ``fetch_hist_taken`` is 1, ``c(fetch_hist_target)`` is shifted in.
+3. Call stack: if ``fetch_hist_return`` is 1, the top frame is popped. Then, if ``fetch_hist_call`` is 1, ``c(fetch_hist_target)`` is pushed.
+
+The direction history is a 1,024-bit circular buffer with a write pointer. The path history is a 16-entry shift register of 7-bit symbols, newest first. The call stack is a 16-entry stack of 7-bit symbols, top first. A push moves every frame one place down and loses frame 15. A pop moves every frame one place up and fills frame 15 with 0. After a core reset all three are zero.
+
+A history is read through one index fold (7 bits) and one tag fold (13 bits) for each tagged table. With ``s_j`` the j-th newest symbol of the table's kind (j from 0) and L the table's length, the fold of width W is
+
+``F_W = XOR over j = 0 .. L-1 of rotl_W(zext_W(s_j), j mod W)``
+
+For the direction history a symbol is one bit, and bits that were never written are 0. For the path history ``s_j`` is path entry j, and for the call stack it is frame j. The implementation keeps the direction folds as registers, updated on each report by a rotate by one, the new bit at bit 0 and the leaving bit ``s_L`` at bit ``L mod W``. Each direction table keeps its own read pointer (write pointer minus L) as a register, so the 1,024-to-1 multiplexer that fetches the leaving bit is selected straight from flip-flops. The path and call folds are computed from their 16-entry registers.
+
+Checkpoints and slack
+~~~~~~~~~~~~~~~~~~~~~
+
+There is one checkpoint for each of the eight tags. A checkpoint holds the direction write pointer, the direction read pointers and folds, the path register and the call-stack register. The report that carries ``fetch_hist_ckpt`` = 1 and tag x writes checkpoint x with the history as it was before that report is applied. A restore of x returns every one of these registers to checkpoint x in one cycle. The direction buffer itself is not copied, so its slots must not be overwritten while a checkpoint can still return to them. The longest direction history is 640 bits, which leaves 384 slots of slack. To keep one rule for every table count, the slack is counted as 256 reports.
+
+A checkpoint is live while its tag's record is live and a report with ``fetch_hist_ckpt`` and that tag has been accepted since the tag was allocated. For every live checkpoint the core counts the reports accepted since the one that wrote it, that report included, and restores do not lower the count. ``fetch_hist_ready`` is low while any live checkpoint's count has reached 256.
+
+Tables
+------
+
+Every table is one 128 x 64 macro with one read port and one write port with a bit mask. A tagged or base row holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - parity: even parity over the tag and the target, so that the XOR of bits 63 to 4 is 0
+   * - 62:50
+     - tag (13 bits). Tag 0 marks an empty row
+   * - 49:4
+     - target (46 bits)
+   * - 3:2
+     - confidence (2 bits)
+   * - 1:0
+     - useful (2 bits)
+
+For a request with word address ``w``, tagged table i has the index ``f7(w) ^ I_i`` and the tag ``nz(f13(w) ^ T_i)``, where ``I_i`` and ``T_i`` are its index and tag folds. The base table has the index ``f7(w)`` and the tag ``nz(f13(w))``. A computed tag is never 0, so an empty row never hits.
+
+A table hits when the row's tag equals the computed tag, the row's parity is good and the read did not collide with a write (below). A tagged table hits only when ``CTRL.ENABLE`` is 1 and its kind is not disabled, and the base table only when ``CTRL.ENABLE`` is 1. A read in which the tags are equal and the parity is bad is a parity error: the table misses, and ``STATUS.PARITY_ERRORS`` counts the request once, however many of its tables had an error. The count saturates at 255. It counts whatever CTRL holds, and counts no collided read.
+
+Chooser
+~~~~~~~
+
+The chooser has 1,024 entries, eight in each 64-bit row of one more macro. Entry e of a row occupies bits ``8e+7 .. 8e``. The chooser index of ``w`` is ``f10(w)``, of which bits 9 to 3 select the row and bits 2 to 0 the entry.
+
+.. list-table:: Chooser entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - global preference
+   * - 3:2
+     - path preference
+   * - 5:4
+     - call preference
+   * - 7:6
+     - hysteresis: the kind last found right (0 none, 1 global, 2 path, 3 call)
+
+Prediction
+~~~~~~~~~~
+
+For each kind, the provider is the hitting table of that kind with the longest history, and the kind's target is the provider's target. When no kind has a provider, the base table's target is predicted if it hits, and otherwise the request misses. When one kind has a provider, its target is predicted. When several have, the chooser entry decides: the kind with the largest preference wins. On a tie, the kind named by the hysteresis field wins if it is among the tied kinds, and otherwise the first of global, path and call. A chooser read that collided reads as the entry 0.
+
+``pred_hit`` is 1 when a target is predicted. ``pred_target`` is the predicted target, or 0 on a miss. When ``pred_valid`` is 0, ``pred_hit``, ``pred_target`` and ``pred_tag`` are 0 as well.
+
+Records and tags
+----------------
+
+Eight records follow the predictions in flight. A request is given the lowest-numbered free tag when it is accepted, and ``fetch_req_ready`` is high only when a tag is free. The record's age is the order of allocation. When the request leaves S4 its record receives everything that the update needs: for each tagged table the index, the tag, the hit and collision flags and the confidence and useful counts read; the target of each kind's provider; the base table's hit and collision flags, confidence and target; the chooser entry read and its collision flag; and which source gave the prediction (none, base, global, path or call). ``pred_tag`` returns the tag.
+
+A record ends in one of three ways:
+
+- A resolve of its tag, accepted by ``res_valid`` and ``res_ready``. The tag is free again at that edge.
+- A kill of an older tag, or a mispredict of an older tag. The tag is free at the edge that ends U2 of that resolve.
+- A squash, if its request is still in the prediction pipeline when an older mispredict or kill reaches U2.
+
+A resolve carries ``res_mispredict``, ``res_kill`` and ``res_train``. With ``res_kill``, the record and every younger one are freed, the tag's checkpoint is restored if it is live, and no table is written. With ``res_mispredict`` (and no kill), the same happens and the tables are trained as below. Otherwise the tables alone are trained. Training happens only when ``res_train`` is 1, ``CTRL.ENABLE`` is 1 and the record is not marked flushed. Every block that can mispredict, conditional branches included, must hold a tag, so that its history can be restored. The fetch unit sets ``res_train`` only for blocks that end in an indirect branch, so that other blocks free their records without training the tables.
+
+A resolve is cancelled, with no table write, restore, squash or free of younger records, when its tag was free just before the edge that accepted it, or when it is accepted in U1 or U2 of a mispredict or kill (itself not cancelled) of an older record. ``fetch_req_ready`` is low in U1 and U2 of every mispredict and kill, so no tag is allocated while such a resolve can still be cancelled, and the ages of the records involved stay known.
+
+Update
+------
+
+The update reads the record in U1 and writes the tables in U2. ``t`` is ``res_target``. A provider is right when its target equals t, and the prediction is right when a target was predicted and equals t. The rules below apply to a resolve that trains.
+
+Providers. For each kind with a provider, the provider's row is updated: if right, its confidence is incremented (saturating at 3). If wrong and its confidence is above 0, the confidence is decremented. If wrong at confidence 0, its target is replaced by t, with the tag unchanged and the parity recomputed. If the prediction came from a tagged table, that table's useful count is incremented when the prediction is right and decremented when it is wrong (saturating at 3 and 0).
+
+Base. If the base table hit, its row follows the same confidence rule. If it missed and its read did not collide, the row is written with the tag of ``res_pc``, target t, confidence 0 and useful 0.
+
+Allocation. When the prediction was wrong or missing, each kind that is enabled allocates one new entry. The candidates of a kind are its tables with a longer history than its provider (all its tables when it has none) whose read did not collide. If no candidate has a useful count of 0, the useful count of every candidate is decremented. Otherwise, of the candidates with a useful count of 0 in order of history length, the first is taken, or the second when there are at least two and bit k of the LFSR is 1 (k = 0 global, 1 path, 2 call). The new row holds the record's tag for that table, target t, confidence 0 and useful 0. Allocation reads the LFSR as it is in U1, and the LFSR steps once at the end of each U1 in which an allocation was evaluated.
+
+Chooser. When at least two kinds have providers and their targets are not all equal, and the chooser read did not collide, each such kind's preference is incremented if its provider is right and decremented if wrong (saturating). The hysteresis field then names the predicting kind if it was right, else the first right kind of global, path and call, and is otherwise unchanged.
+
+Base and chooser rows are addressed from ``res_pc``, which must equal the PC of the request. Tagged rows are addressed from the record.
+
+Writes. A row is written only when one of its fields changes. Each write sets the mask of the fields it changes, in three groups: bits 63 to 4 (parity, tag and target, always together), bits 3 to 2 and bits 1 to 0. A counter update therefore never writes the parity bit. A table is written at most once for each resolve, because a table is either a provider or a candidate. When an error injection is armed, the first write of a cycle that includes bits 63 to 4, in table order with the base table last, has its parity bit inverted, and the injection is disarmed.
+
+The LFSR has 16 bits, is shifted right, and XORs 16'hB400 into the shifted value when the bit shifted out is 1 (polynomial x^16 + x^14 + x^13 + x^11 + 1). Its reset value is 16'hACE1.
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which a request is accepted (``fetch_req_valid`` and ``fetch_req_ready`` high and ``fetch_stall`` low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registered at the end (register prefix)
+   * - S0
+     - Port input
+     - PC, valid, allocated tag (``s0_``)
+   * - S1
+     - Hashes of all tables, macro read address and ``ren_in``, collision compare
+     - Tags, chooser entry select, collision flags, CTRL bits (``s1_``)
+   * - S2
+     - Macro read data, first levels of tag compare and parity
+     - Partial compares and parity terms of each table, and the rows (``s2_``)
+   * - S3
+     - Hit, longest match of each kind, chooser entry decode
+     - Per-kind target and hit, chooser choice (``s3_``)
+   * - S4
+     - Three-way choice and base fallback, record write
+     - ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag`` (``s4_``)
+
+The prediction appears five cycles after acceptance. A request takes the history that is in the history registers during the cycle in which it leaves S1, and the CTRL bits of that cycle.
+
+``fetch_stall`` holds every register of S0 to S4 and keeps ``ren_in`` low, so that the macros keep the rows of the request in S2. A squash or a core reset still clears the valid bits of a stalled pipeline, because every stage clock gate is enabled by not-stall, or reset, or squash.
+
+The update pipeline runs beside it. A resolve accepted in U0 is held in the port registers (``u0_``) and reads its record in U1. Write commands are registered at the end of U1 (``u1_``) and reach the macro pins in U2. A mispredict or kill restores the history at the end of U2, and squashes every request in S1 to S4 and every younger record.
+
+An outcome report accepted in cycle r is held in the port registers during r + 1 and applied to the history at the end of r + 1. Its checkpoint, if any, is written at that edge.
+
+Same-row collisions
+~~~~~~~~~~~~~~~~~~~
+
+A read and a write of the same row of one macro at one edge give an undefined read. The read address computed in S1 is compared with the write address held for U2 in the same cycle, and a match marks that table's read as collided. A collided read is a miss for a tagged or base table, and the entry 0 for the chooser. Forwarding is not possible, because the write is masked and the rest of the row is undefined. Because a row is written only when it changes, a branch whose counters have saturated causes no writes. A collided read is also neither trained nor allocated into by its resolve.
+
+Initialization and flush
+------------------------
+
+After a core reset, and on a flush, the update unit writes 0 to every row of every macro, one row of all macros in each of 128 cycles. After a core reset the walk writes row r in the (r+1)-th cycle in which the synchronized reset is deasserted. During the walk ``fetch_req_ready``, ``fetch_hist_ready`` and ``res_ready`` are low, and ``STATUS.BUSY`` reads 1.
+
+A flush starts at the edge that ends the cycle in which the core loads a command word with FLUSH set. Every live record, and every request accepted up to that edge, is marked flushed, and so is every resolve accepted in the load cycle or the cycle before it: none of them writes a table. The walk writes row r in the (r+1)-th cycle after that edge. A flush during a walk starts the walk again.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 850 MHz (1.176 ns)
+     - everything but the APB registers
+   * - ``pclk``
+     - ``apb_pclk``
+     - 100 MHz
+     - APB registers, asynchronous to ``clk``
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through two-flop reset synchronizers in their own domain. In the ``shift`` mode (``scan_mode`` high) the synchronizers are bypassed. Every other flip-flop resets synchronously from its domain's synchronized reset. Every ready output is gated by its domain's synchronized reset, which asserts asynchronously, so no transfer completes at the edge at which a reset takes hold.
+
+A core reset alone clears histories, checkpoints, records, the pipeline, the LFSR and the parity count, and starts the initialization walk. The APB registers keep their values, and the core reloads its copy of CTRL from them before ``fetch_req_ready`` rises. An APB reset alone returns the registers to their reset values, and the core's copy follows as after a write. A reset of either domain alone never starts a flush.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+CTRL and the two commands (flush and error injection) cross to ``clk`` together as one held word: four CTRL bits, FLUSH and INJECT. The ``pclk`` side holds the word and raises a request. The ``clk`` side synchronizes the request in two flops, loads the whole word on its rising edge and returns the synchronized level as the acknowledge. The ``pclk`` side lowers the request when the synchronized acknowledge is high, and is idle again when it is low. A write of CTRL, of FLUSH with bit 0 set, or of ERRINJ with bit 0 set completes only when the handshake is idle, and starts one.
+
+After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk.
+
+``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports are driven at 100 MHz from one tester clock, in phase, and ``scan_en`` and ``scan_mode`` are 1. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses eight chains whose lengths lie within 5% of each other, stitched by location. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
