@@ -226,12 +226,12 @@ The ready outputs are registered, and each is the AND of its register and the do
 Outcome of a prediction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A request accepted in cycle A, with no stall after it, presents its prediction in cycle A + 5 (``pred_valid`` high). Each stalled cycle delays it by one. The prediction uses the history as it is in cycle A + 1 (applied reports up to the one accepted in A - 1) and CTRL as loaded by the core by then. It is squashed, and never presented, if a mispredict or kill of an older record reaches U2 while the request is in S1 to S4. When ``pred_valid`` is low, ``pred_hit``, ``pred_target`` and ``pred_tag`` are 0.
+A request accepted in cycle A, with no stall after it, presents its prediction in cycle A + 5 (``pred_valid`` high). Each stalled cycle delays it by one. The prediction uses the history and the core's copy of CTRL as they are in the cycle in which the request leaves S1 (A + 1 without a stall, so reports applied up to the one accepted in A - 1). It is squashed, and never presented, if a mispredict or kill of an older record reaches U2 while the request is in S1 to S4. When ``pred_valid`` is low, ``pred_hit``, ``pred_target`` and ``pred_tag`` are 0.
 
 Resolves
 ~~~~~~~~
 
-A resolve is sent once for each delivered prediction, after it is delivered, with the request's PC. The tag is free at the accepting edge. Table writes, the restore and the squash happen in U2, two cycles after the accepting cycle U0. Eight tags sustain one prediction and one update per cycle when every resolve is accepted within two cycles of its prediction's delivery (the loop is 6 + d cycles for a delay d). With d = 3 the rate falls to 8/9.
+A resolve or a kill is sent at most once for each delivered prediction, after it is delivered, with the request's PC. After a mispredict or kill of tag x, every record younger than x has ended. The fetch unit drops their predictions, whenever they are delivered, and sends no report or resolve for them. After a core reset no earlier record is resolved. The outcome report of a tagged block is sent before its resolve, and the fetch unit, once redirected by a mispredict, reports the corrected outcome of the mispredicted block as its next report. The tag is free at the accepting edge. Table writes, the restore and the squash happen in U2, two cycles after the accepting cycle U0. Eight tags sustain one prediction and one update per cycle when every resolve is accepted within two cycles of its prediction's delivery (the loop is 6 + d cycles for a delay d). With d = 3 the rate falls to 8/9.
 
 The back end may resolve records out of order. After a mispredict or kill of tag x accepted in U0, it sends no resolve of a record younger than x from U3 on. One that it sends in U1 or U2 is accepted and cancelled: it writes no table, restores nothing and frees nothing else. A resolve of a tag that is free when it is accepted is also accepted and cancelled.
 
@@ -248,7 +248,7 @@ Requests meeting on one resource
    * - A report offered in U0, U1, U2 and U3 of a mispredict
      - U0: accepted, and undone by the restore. U1 and U2: not accepted (ready low). U3: accepted and applied after the restore.
    * - A resolve and a kill of one tag
-     - The first accepted ends the record. The second finds the tag free and is cancelled, unless the tag has been given to a new request in between, in which case it ends the new record.
+     - The first accepted ends the record. The back end must not send the second. If it does before the tag is given to a new request, it finds the tag free and is cancelled. After that it would end the new record, so the back end must never send it.
    * - A resolve of a younger record in U1 or U2 of a mispredict or kill
      - Cancelled.
    * - A stall with a squash or a core reset
@@ -260,7 +260,11 @@ Requests meeting on one resource
    * - The first cycle after a core reset ends
      - No request or resolve is accepted until the walk (128 cycles) and the CTRL reload have ended. A report is accepted after the walk.
    * - The first cycle after an APB reset ends
-     - An access is accepted normally. A write of CTRL or a command waits while the reload handshake after the reset is in progress.
+     - An access is accepted normally. A write of CTRL or a command waits while the unasked word after the reset is in progress.
+   * - A command written while the core is in reset or reloading CTRL
+     - The write completes and the command is dropped (the core ignores FLUSH and INJECT until its reload has ended).
+   * - A read of a row that the walk writes at the same edge
+     - The read counts as collided.
    * - A report of tag x accepted in the same cycle as the resolve of x
      - The checkpoint is written, and the resolve's restore (if any) uses it.
    * - A report of tag x never sent before its mispredict
@@ -302,6 +306,6 @@ The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``ap
 
 Other bits read 0. An access to another offset, or a write to STATUS, completes with ``apb_pslverr`` high and has no effect.
 
-Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle. Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
+Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle and no reload or unasked word starts at this edge. Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
 
-The core applies a new CTRL from the cycle after it loads the word, several ``clk`` cycles after the write completes. A flush starts at the edge at which the word is loaded.
+The core applies a new CTRL from the cycle after it loads the word, several ``clk`` cycles after the write completes. A flush starts at the edge at which the word is loaded. The core's flip-flops are not visible at the ports, so the testbench derives that edge from the synchronizer depth given in the plan (Register crossing) and its own clock phases.

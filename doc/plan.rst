@@ -1,7 +1,7 @@
 jubbah-itp implementation plan
 ==============================
 
-jubbah-itp predicts the target of indirect branches for one core of a 96-core server chip. It is hardened as one flat ASAP7 block, ``jubbah_itp``, that closes at 850 MHz at the SS corner (0.63 V, 100 C). The fetch unit sends one request per cycle with a 48-bit PC and receives, five cycles later, a hit flag and a 46-bit word-aligned target. The fetch unit also reports the outcome of every fetch block, and the back end resolves every predicted block. Seven to nine tables are read for each request. Tagged tables are indexed and tagged with a hash of the PC and of one of three speculative histories (global direction, path of taken targets, call stack). A PC-indexed base table answers when no tagged table hits, and a per-branch chooser picks between the history kinds that hit.
+jubbah-itp predicts the target of indirect branches for one core of a 96-core server chip. It is hardened as one flat ASAP7 block, ``jubbah_itp``, that closes at 850 MHz at the SS corner (0.63 V, 100 C). The fetch unit sends one request per cycle with a 48-bit PC and receives, five cycles later, a hit flag and a 46-bit word-aligned target. The fetch unit also reports the outcome of every fetch block, and the back end resolves every predicted block. Five to nine tables are read for each request (six at the default count). Tagged tables are indexed and tagged with a hash of the PC and of one of three speculative histories (global direction, path of taken targets, call stack). A PC-indexed base table answers when no tagged table hits, and a per-branch chooser picks between the history kinds that hit.
 
 This document is the functional specification and the implementation plan. Port-level behaviour, including every case in which requests meet on one resource, is in the interface specification (doc/interface.rst). The reference model (model/) follows this document bit for bit.
 
@@ -112,7 +112,7 @@ Every table is one 128 x 64 macro with one read port and one write port with a b
 
 For a request with word address ``w``, tagged table i has the index ``f7(w) ^ I_i`` and the tag ``nz(f13(w) ^ T_i)``, where ``I_i`` and ``T_i`` are its index and tag folds. The base table has the index ``f7(w)`` and the tag ``nz(f13(w))``. A computed tag is never 0, so an empty row never hits.
 
-A table hits when the row's tag equals the computed tag, the row's parity is good and the read did not collide with a write (below). A tagged table hits only when ``CTRL.ENABLE`` is 1 and its kind is not disabled, and the base table only when ``CTRL.ENABLE`` is 1. A read in which the tags are equal and the parity is bad is a parity error: the table misses, and ``STATUS.PARITY_ERRORS`` counts the request once, however many of its tables had an error. The count saturates at 255. It counts whatever CTRL holds, and counts no collided read.
+A table hits when the row's tag equals the computed tag, the row's parity is good and the read did not collide with a write (below). A tagged table hits only when ``CTRL.ENABLE`` is 1 and its kind is not disabled, and the base table only when ``CTRL.ENABLE`` is 1. A read in which the tags are equal and the parity is bad is a parity error: the table misses, and ``STATUS.PARITY_ERRORS`` counts the request once, however many of its tables had an error. The count saturates at 255. It counts whatever CTRL holds, and counts no collided read. A request is counted at the edge at which it leaves S3, even if a squash removes it at that edge. The count belongs to the core domain: a core reset clears it, and an APB reset does not.
 
 Chooser
 ~~~~~~~
@@ -151,7 +151,7 @@ A record ends in one of three ways:
 - A kill of an older tag, or a mispredict of an older tag. The tag is free at the edge that ends U2 of that resolve.
 - A squash, if its request is still in the prediction pipeline when an older mispredict or kill reaches U2.
 
-A resolve carries ``res_mispredict``, ``res_kill`` and ``res_train``. With ``res_kill``, the record and every younger one are freed, the tag's checkpoint is restored if it is live, and no table is written. With ``res_mispredict`` (and no kill), the same happens and the tables are trained as below. Otherwise the tables alone are trained. Training happens only when ``res_train`` is 1, ``CTRL.ENABLE`` is 1 and the record is not marked flushed. Every block that can mispredict, conditional branches included, must hold a tag, so that its history can be restored. The fetch unit sets ``res_train`` only for blocks that end in an indirect branch, so that other blocks free their records without training the tables.
+A resolve carries ``res_mispredict``, ``res_kill`` and ``res_train``. With ``res_kill``, the record and every younger one are freed, the tag's checkpoint is restored if it has been written since the tag was allocated, and no table is written. With ``res_mispredict`` (and no kill), the same happens and the tables are trained as below. Otherwise the tables alone are trained. Training happens only when ``res_train`` is 1, ``CTRL.ENABLE`` is 1 in the core's copy during U1, and the record is not marked flushed. The kind disables of U1 also apply to allocation. Every mispredict or kill that is not cancelled squashes the prediction pipeline, whether or not the checkpoint was written. Every block that can mispredict, conditional branches included, must hold a tag, so that its history can be restored. The fetch unit sets ``res_train`` only for blocks that end in an indirect branch, so that other blocks free their records without training the tables.
 
 A resolve is cancelled, with no table write, restore, squash or free of younger records, when its tag was free just before the edge that accepted it, or when it is accepted in U1 or U2 of a mispredict or kill (itself not cancelled) of an older record. ``fetch_req_ready`` is low in U1 and U2 of every mispredict and kill, so no tag is allocated while such a resolve can still be cancelled, and the ages of the records involved stay known.
 
@@ -162,15 +162,15 @@ The update reads the record in U1 and writes the tables in U2. ``t`` is ``res_ta
 
 Providers. For each kind with a provider, the provider's row is updated: if right, its confidence is incremented (saturating at 3). If wrong and its confidence is above 0, the confidence is decremented. If wrong at confidence 0, its target is replaced by t, with the tag unchanged and the parity recomputed. If the prediction came from a tagged table, that table's useful count is incremented when the prediction is right and decremented when it is wrong (saturating at 3 and 0).
 
-Base. If the base table hit, its row follows the same confidence rule. If it missed and its read did not collide, the row is written with the tag of ``res_pc``, target t, confidence 0 and useful 0.
+Base. If the base table hit, its row follows the same confidence rule, target replacement at confidence 0 included. If it missed and its read did not collide, the row is written with the tag of ``res_pc``, target t, confidence 0 and useful 0.
 
-Allocation. When the prediction was wrong or missing, each kind that is enabled allocates one new entry. The candidates of a kind are its tables with a longer history than its provider (all its tables when it has none) whose read did not collide. If no candidate has a useful count of 0, the useful count of every candidate is decremented. Otherwise, of the candidates with a useful count of 0 in order of history length, the first is taken, or the second when there are at least two and bit k of the LFSR is 1 (k = 0 global, 1 path, 2 call). The new row holds the record's tag for that table, target t, confidence 0 and useful 0. Allocation reads the LFSR as it is in U1, and the LFSR steps once at the end of each U1 in which an allocation was evaluated.
+Allocation. When the prediction was wrong or missing, each kind that is enabled allocates one new entry. The candidates of a kind are its tables with a longer history than its provider (all its tables when it has none) whose read did not collide. If no candidate has a useful count of 0, the useful count of every candidate is decremented. Otherwise, of the candidates with a useful count of 0 in order of history length, the first is taken, or the second when there are at least two and bit k of the LFSR is 1 (k = 0 global, 1 path, 2 call). The new row holds the record's tag for that table, target t, confidence 0 and useful 0. Allocation reads the LFSR as it is in U1, and the LFSR steps once at the end of every U1 of a training resolve whose prediction was wrong or missing, even when no kind is enabled or no candidate exists.
 
-Chooser. When at least two kinds have providers and their targets are not all equal, and the chooser read did not collide, each such kind's preference is incremented if its provider is right and decremented if wrong (saturating). The hysteresis field then names the predicting kind if it was right, else the first right kind of global, path and call, and is otherwise unchanged.
+Chooser. When at least two kinds have providers and their targets are not all equal, and the chooser read did not collide, each such kind's preference is incremented if its provider is right and decremented if wrong (saturating). The hysteresis field then names the predicting kind if it was right, else the first right kind of global, path and call, and is otherwise unchanged. The chooser write masks only the 2-bit fields that change, so two updates of different fields of one entry never undo each other.
 
 Base and chooser rows are addressed from ``res_pc``, which must equal the PC of the request. Tagged rows are addressed from the record.
 
-Writes. A row is written only when one of its fields changes. Each write sets the mask of the fields it changes, in three groups: bits 63 to 4 (parity, tag and target, always together), bits 3 to 2 and bits 1 to 0. A counter update therefore never writes the parity bit. A table is written at most once for each resolve, because a table is either a provider or a candidate. When an error injection is armed, the first write of a cycle that includes bits 63 to 4, in table order with the base table last, has its parity bit inverted, and the injection is disarmed.
+Writes. A row is written only when one of its fields changes. Each write sets the mask of the fields it changes, in three groups: bits 63 to 4 (parity, tag and target, always together), bits 3 to 2 and bits 1 to 0. A new entry always writes bits 63 to 4 and the counters that differ from the values read. A counter update therefore never writes the parity bit. A table is written at most once for each resolve, because a table is either a provider or a candidate. When an error injection is armed, the first write of a cycle that includes bits 63 to 4, in table order with the base table last, has its parity bit inverted, and the injection is disarmed. Walk writes never carry an injection.
 
 The LFSR has 16 bits, is shifted right, and XORs 16'hB400 into the shifted value when the bit shifted out is 1 (polynomial x^16 + x^14 + x^13 + x^11 + 1). Its reset value is 16'hACE1.
 
@@ -212,7 +212,7 @@ An outcome report accepted in cycle r is held in the port registers during r + 1
 Same-row collisions
 ~~~~~~~~~~~~~~~~~~~
 
-A read and a write of the same row of one macro at one edge give an undefined read. The read address computed in S1 is compared with the write address held for U2 in the same cycle, and a match marks that table's read as collided. A collided read is a miss for a tagged or base table, and the entry 0 for the chooser. Forwarding is not possible, because the write is masked and the rest of the row is undefined. Because a row is written only when it changes, a branch whose counters have saturated causes no writes. A collided read is also neither trained nor allocated into by its resolve.
+A read and a write of the same row of one macro at one edge give an undefined read. The read address computed in S1 is compared with the write address held for U2 in the same cycle, or with the row being walked, and a match marks that table's read as collided. A collided read is a miss for a tagged or base table, and the entry 0 for the chooser. Forwarding is not possible, because the write is masked and the rest of the row is undefined. Because a row is written only when it changes, a branch whose counters have saturated causes no writes. A collided read is also neither trained nor allocated into by its resolve.
 
 Initialization and flush
 ------------------------
@@ -249,9 +249,9 @@ Register crossing
 
 CTRL and the two commands (flush and error injection) cross to ``clk`` together as one held word: four CTRL bits, FLUSH and INJECT. The ``pclk`` side holds the word and raises a request. The ``clk`` side synchronizes the request in two flops, loads the whole word on its rising edge and returns the synchronized level as the acknowledge. The ``pclk`` side lowers the request when the synchronized acknowledge is high, and is idle again when it is low. A write of CTRL, of FLUSH with bit 0 set, or of ERRINJ with bit 0 set completes only when the handshake is idle, and starts one.
 
-After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk.
+After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command written while the core is in reset or reloading is therefore dropped. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which no write completes, and a write of CTRL or a command that meets a handshake starting at the same edge waits for it.
 
-``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
+``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. A core reset clears the count in one step, so a read in the two ``pclk`` cycles after it can return a value that the count never held. The core's load of a word is delayed by its two synchronizer flops and an edge-detect flop, so a new CTRL takes effect at the third ``clk`` edge after the ``pclk`` edge that raises the request. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
 
 Modes and test
 --------------
