@@ -154,7 +154,7 @@ Review of the project's changes
    * - N3
      - A reload word starts while a CTRL write is in its setup phase, and the write then completes during the handshake, so the core keeps the old CTRL.
      - Serious
-     - A write that meets a handshake starting at the same edge waits for it, and a reload starts only at an edge at which no write completes.
+     - A reload or unasked word starts only while no write of CTRL or of a command is in its setup or access phase, and every word carries the current CTRL.
      - ``resets``
    * - N4
      - The plan and the interface gave a stalled request the history of different cycles.

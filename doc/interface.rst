@@ -306,6 +306,6 @@ The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``ap
 
 Other bits read 0. An access to another offset, or a write to STATUS, completes with ``apb_pslverr`` high and has no effect.
 
-Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle and no reload or unasked word starts at this edge. Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
+Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle (the request is low and its synchronized acknowledge is low). Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
 
 The core applies a new CTRL from the cycle after it loads the word, several ``clk`` cycles after the write completes. A flush starts at the edge at which the word is loaded. The core's flip-flops are not visible at the ports, so the testbench derives that edge from the synchronizer depth given in the plan (Register crossing) and its own clock phases.

@@ -249,7 +249,7 @@ Register crossing
 
 CTRL and the two commands (flush and error injection) cross to ``clk`` together as one held word: four CTRL bits, FLUSH and INJECT. The ``pclk`` side holds the word and raises a request. The ``clk`` side synchronizes the request in two flops, loads the whole word on its rising edge and returns the synchronized level as the acknowledge. The ``pclk`` side lowers the request when the synchronized acknowledge is high, and is idle again when it is low. A write of CTRL, of FLUSH with bit 0 set, or of ERRINJ with bit 0 set completes only when the handshake is idle, and starts one.
 
-After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command written while the core is in reset or reloading is therefore dropped. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which no write completes, and a write of CTRL or a command that meets a handshake starting at the same edge waits for it.
+After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command written while the core is in reset or reloading is therefore dropped. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which the handshake is idle and no write of CTRL or of a command is in its setup or access phase. A write that starts a handshake also settles a pending reload or unasked word, because every word carries the current CTRL.
 
 ``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. A core reset clears the count in one step, so a read in the two ``pclk`` cycles after it can return a value that the count never held. The core's load of a word is delayed by its two synchronizer flops and an edge-detect flop, so a new CTRL takes effect at the third ``clk`` edge after the ``pclk`` edge that raises the request. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
 
