@@ -30,7 +30,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=slow_backend",
+      "+test=resets",
+      "+test=stall",
+      "+test=mispredict",
+      "+test=wrongpath",
+      "+test=flush",
+      "+test=parity",
+      "+test=hotloop",
+      "+test=apb",
+      "+test=random"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/itp_model.py",

@@ -1,0 +1,126 @@
+Verification
+============
+
+The testbench ``jubbah_itp_tb`` (tb/jubbah_itp_tb.sv) drives ``jubbah_itp`` from a recorded trace and compares every output of a clock domain just before each rising edge of that clock. The traces are written by tests/gen_cases.py, which steps the reference model (model/itp_model.py) edge by edge in time order and chooses each input from what the model shows at its ports, as a fetch unit, a back end and an APB master would. The testbench holds no model of its own, so the same traces check the RTL and the gate-level netlists. The design stands once, as ``dut``, with its default parameters.
+
+Timing
+------
+
+``clk`` rises at every multiple of 1,176 ps, and ``apb_pclk`` at 3,333 ps and every 10,000 ps after, so the edges of the two clocks never coincide. Inputs change 100 ps after a ``clk`` edge and 500 ps after a ``pclk`` edge. Outputs are compared 1 ps before the edge. A reset asserted or released inside a cycle is an event of the trace at its own time, at least 20 ps away from any edge.
+
+Both resets are asserted from time 0, ``apb_presetn`` is released first and ``rst_n`` about 15 ns later. Outputs are not compared before the second ``clk`` edge and the first ``pclk`` edge in reset, because the gate-level runs start from random flop states and random macro contents. After that every output is compared in every cycle, including ``scan_out`` and the prediction outputs while ``pred_valid`` is low.
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - Run the trace tests/cases/NAME.hex. A missing or empty trace fails the run.
+   * - ``+period_ns=P``
+     - Must be 1.176, because the traces are timed for that period. Any other value, or none, fails the run.
+
+A run prints up to ten ``MISMATCH`` lines (time in ns, signal, expected and actual values in hexadecimal) and then ``BENCH FAIL``. A passing run ends with ``BENCH PASS``. A watchdog fails the run 200 ns after the trace should have ended.
+
+Traces
+------
+
+A trace is a text file for ``$readmemh``, one 288-bit record in hexadecimal per line, after a comment line that names the generator. Bits 287 to 284 hold the kind and bit 280 says whether the outputs are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Record
+     - Contents
+   * - 7
+     - header
+     - Length of the trace in ns (bits 31 to 0)
+   * - 1
+     - ``clk`` edge
+     - Expected ``clk`` outputs (bits 279 to 218), ``clk`` inputs to drive after the edge (bits 204 to 0)
+   * - 2
+     - ``pclk`` edge
+     - Expected APB outputs (bits 279 to 246), APB inputs to drive after the edge (bits 42 to 0)
+   * - 3
+     - ``rst_n`` change
+     - New level (bit 32) and time in ps (bits 31 to 0)
+   * - 4
+     - ``apb_presetn`` change
+     - New level (bit 32) and time in ps (bits 31 to 0)
+   * - 5
+     - window start
+     - Counting starts at the next ``clk`` edge
+   * - 6
+     - window end
+     - Expected rates as numerators (bits 15 to 0 for predictions, 31 to 16 for resolves) over a denominator (bits 47 to 32)
+   * - 15
+     - end
+     -
+
+Fields are packed in port order, first port in the most significant bits: ``fetch_req_ready``, ``fetch_hist_ready``, ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag``, ``res_ready``, ``scan_out`` for the expected ``clk`` outputs, and the input ports of the interface specification in their order for the inputs. The edge records of each clock are taken in order, the n-th ``clk`` record belonging to the edge at n x 1,176 ps.
+
+At a window end the testbench prints ``FIGURE prediction_rate_pct``, ``FIGURE update_rate_pct``, ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. A prediction counts when ``pred_valid`` is high and ``fetch_stall`` low at an edge, and a resolve when ``res_valid`` and ``res_ready`` are high. A rate that differs from the expected fraction is a mismatch.
+
+Generator
+---------
+
+``python3 tests/gen_cases.py [NAME ...]`` rewrites the traces (all of them by default). The generator keeps the rules that the interface specification sets for the fetch unit and the back end:
+
+- a request is held until it is accepted, and a prediction is matched to the oldest request in flight,
+- the outcome report of a block follows the delivery of its prediction, in program order, and a resolve is never accepted before its block's report (except for a discarded block whose report is withheld on purpose),
+- each delivered prediction gets one resolve, d cycles after its delivery, in order unless a case says otherwise,
+- after a mispredict or kill the predictions of younger records are dropped, the mispredicted block's corrected outcome is the next report, and fetch continues on the correct path.
+
+Each run also states goals that are checked on the model side, for instance that a report was offered in each of U0 to U3 of a mispredict or that a chooser preference trained. A run whose goals are not met is not written. The traces are committed, and their total size is kept under 6 MB.
+
+Runs
+----
+
+The runs are listed in design.json in this order. Together they take about 2 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Contents
+     - Review cases
+   * - ``workload``
+     - Sustained workload of indirect branches with repeating targets, conditional branches, calls and returns. A request, a report and a resolve every cycle (d = 1), no mispredict or kill. The window of 2,400 cycles gives both rates and the activity for power.
+     - R4
+   * - ``slow_backend``
+     - The same traffic with every resolve three cycles after its delivery. The rates over a window of 1,350 cycles must be exactly 8/9.
+     - R4
+   * - ``resets``
+     - Core reset alone in mid-traffic, asserted inside a cycle with a request, a report and a resolve offered, and traffic offered from the first cycle after it. Core reset during a flush handshake (no second walk). APB reset alone with a CTRL write waiting, a read in the first cycle after it, and no walk after it. APB reset after a flush and after CTRL writes. A flush written during a core reset and an injection written during the reload (both dropped). CTRL writes back to back while the reload is due. Both resets together. CTRL is checked through STATUS, reads of CTRL and the predictions.
+     - R6, R7, R14
+   * - ``stall``
+     - Random stalls, long and short stalls, stalls held across U0 to U2 of mispredicts, a stall with a core reset.
+     - R5
+   * - ``mispredict``
+     - Back-to-back requests with a mispredict of the younger one. Reports and requests offered in U0, U1, U2 and U3 of a mispredict. Kills of the oldest record and of records of ages 1, 3, 5 and 7. Eight records never resolved until a kill of the oldest, and eight kills in a row. Younger resolves, mispredicts and kills in U1 and U2 of a mispredict (cancelled). A resolve of a free tag. A kill and a mispredict of a tag whose report never came. A tag reported twice before its mispredict. A conditional branch reported not taken, with a call and a tagged indirect branch on the wrong path, then mispredicted. Random mispredicts and kills with random delays.
+     - R2, R3, C1, C3, C4
+   * - ``wrongpath``
+     - Wrong paths of 40 to 300 reports of taken branches, calls and returns before the mispredict, reaching the report limit of 256, followed by predictions that depend on the restored history. A branch whose target only the 640-bit direction history can tell, with wrong paths of up to 200 cycles inside its loop. The report limit reached on the correct path and ended by a resolve. Calls and returns 20 deep. 32 call and return pairs under one outer call, with a branch after them that depends on the frame below.
+     - R1, C2
+   * - ``flush``
+     - A flush with eight records in flight, resolved after the walk with no table write. Flushes under full traffic, back-to-back flushes and a flush during a walk. CTRL changes and per-kind disables in mid-traffic.
+     - R3, R6, R14
+   * - ``parity``
+     - A request whose raw tag hash is 0, right after reset (miss, no parity error), then trained. Error injection on new branches, with the count read from STATUS. An injection armed before a flush, which the walk must not use. A bad base row read until the count saturates at 255. A hot branch whose target alternates, so that replacements and counter updates of one row follow each other, with no parity error.
+     - R12, C6
+   * - ``hotloop``
+     - One branch every cycle until its counters saturate and every prediction hits. Two busy branches in one chooser row whose global history is right and path history wrong, the younger one seven cycles behind the older so that its chooser read meets the older one's write. Both preferences must train to global.
+     - R13, C5
+   * - ``apb``
+     - Every register read and written, unmapped offsets and a write to STATUS (``apb_pslverr``), back-to-back command writes that wait for the handshake, STATUS.BUSY read during the reset walk and a flush walk, and accesses with idle cycles between them.
+     -
+   * - ``random``
+     - Everything mixed: random stalls, mispredicts, kills, withheld reports, back-end delays of 1 to 8, CTRL writes, flushes, error injection, PC bits 1 and 0 set, a core reset and an APB reset.
+     -
+
+The review cases R8 to R11 concern timing, power and the floorplan and are covered outside the testbench.
