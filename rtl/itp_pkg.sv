@@ -89,4 +89,35 @@ package itp_pkg;
     return (value == 13'd0) ? 13'd1 : value;
   endfunction
 
+  typedef struct packed {
+    logic [6:0]  index;
+    logic [12:0] tag;
+    logic        hit;
+    logic        collision;
+    logic [1:0]  confidence;
+    logic [1:0]  useful;
+  } table_read_t;
+
+  typedef struct packed {
+    logic        hit;
+    logic        collision;
+    logic [1:0]  confidence;
+    logic [TARGET_BITS-1:0] target;
+  } base_read_t;
+
+  // tagged sources carry their kind in bits 1:0
+  localparam logic [2:0] SOURCE_NONE = 3'd0;
+  localparam logic [2:0] SOURCE_BASE = 3'd1;
+  localparam logic [2:0] SOURCE_GLOBAL = 3'd4;
+  localparam logic [2:0] SOURCE_PATH = 3'd5;
+  localparam logic [2:0] SOURCE_CALL = 3'd6;
+
+  function automatic logic [1:0] counter_up(logic [1:0] value);
+    return (value == 2'd3) ? value : value + 2'd1;
+  endfunction
+
+  function automatic logic [1:0] counter_down(logic [1:0] value);
+    return (value == 2'd0) ? value : value - 2'd1;
+  endfunction
+
 endpackage

@@ -10,6 +10,19 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from itp_model import ItpModel  # noqa: E402
 
+
+def design_table_count():
+    # the bench instantiates the top with its default count
+    import re
+    with open(os.path.join(ROOT, "rtl", "jubbah_itp.sv")) as handle:
+        found = re.search(r"parameter\s+int\s+TAGGED_TABLES\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise SystemExit("no TAGGED_TABLES default in rtl/jubbah_itp.sv")
+    return int(found.group(1))
+
+
+TAGGED_TABLES = design_table_count()
+
 CLK_PERIOD = 1176
 PCLK_PERIOD = 10000
 PCLK_FIRST = 3333
@@ -87,7 +100,7 @@ class Engine:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = ItpModel(tagged_tables=6)
+        self.model = ItpModel(tagged_tables=TAGGED_TABLES)
         self.records = []
         self.clk_edges = 0
         self.pclk_edges = 0

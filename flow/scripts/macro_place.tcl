@@ -110,13 +110,16 @@ foreach row $layout {
     }
   }
 }
+# The outer groups sit flush with the core's west and east edges, so no
+# sliver of row is left outside them, and the gaps between groups share the
+# rest of the width.
 set core_width [expr {$core_ux - $core_lx}]
-set gap [expr {($core_width - $fixed) / ([llength $layout] + 1)}]
+set gap [expr {($core_width - $fixed) / ([llength $layout] - 1)}]
 puts [format "macro row: %d macros, %.2f um fixed, %.2f um core, gap %.2f um" \
   [llength $macros] $fixed $core_width $gap]
 if {$gap < $min_gap} {
   utl::error FLW 104 [format "macro row needs %.2f um with %.1f um gaps, core is %.2f um" \
-    [expr {$fixed + ([llength $layout] + 1) * $min_gap}] $min_gap $core_width]
+    [expr {$fixed + ([llength $layout] - 1) * $min_gap}] $min_gap $core_width]
 }
 
 # Rows and M4 tracks (0.048 um) repeat every 2.16 um, so the band is
@@ -124,7 +127,7 @@ if {$gap < $min_gap} {
 set y_pitch 2.16
 set y [expr {$core_ly + ($core_uy - $core_ly - $macro_height) / 2.0}]
 set y [expr {round($y / $y_pitch) * $y_pitch}]
-set x [expr {$core_lx + $gap}]
+set x $core_lx
 foreach row $layout {
   foreach item $row {
     if {[llength $item] == 1} {

@@ -1,0 +1,226 @@
+module itp_records
+  import itp_pkg::*;
+#(
+  parameter int TAGGED_TABLES = 8
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            scan_en,
+  input  logic                            request_accept,
+  output logic [2:0]                      allocate_tag,
+  input  logic                            write_valid,
+  input  logic [2:0]                      write_tag,
+  input  table_read_t [TAGGED_TABLES-1:0] write_tables,
+  input  logic [2:0][45:0]                write_kind_target,
+  input  base_read_t                      write_base,
+  input  logic [7:0]                      write_chooser_entry,
+  input  logic                            write_chooser_collision,
+  input  logic [2:0]                      write_source,
+  input  logic                            write_split,
+  input  logic                            resolve_accept,
+  input  logic [2:0]                      resolve_tag,
+  input  logic                            resolve_restore,
+  output logic                            resolve_cancel,
+  input  logic                            report_accept,
+  input  logic                            report_ckpt,
+  input  logic [2:0]                      report_tag,
+  input  logic [2:0]                      read_tag,
+  input  logic [45:0]                     compare_target,
+  output table_read_t [TAGGED_TABLES-1:0] read_tables,
+  output logic                            read_base_hit,
+  output logic                            read_base_collision,
+  output logic [1:0]                      read_base_confidence,
+  output logic [7:0]                      read_chooser_entry,
+  output logic                            read_chooser_collision,
+  output logic [2:0]                      read_source,
+  output logic                            read_split,
+  output logic [2:0]                      read_kind_right,
+  output logic                            read_base_right,
+  output logic                            read_flushed,
+  output logic                            read_ckpt,
+  input  logic                            pending_valid,
+  input  logic                            squash,
+  input  logic [2:0]                      squash_tag,
+  input  logic                            restore_before,
+  input  logic                            flush_start,
+  input  logic                            walk_busy_next,
+  input  logic                            reload_pending_next,
+  output logic                            request_ready,
+  output logic                            report_ready
+);
+
+  logic [7:0]       record_live;
+  logic [7:0][7:0]  record_older;
+  logic [7:0]       record_flushed;
+  logic [7:0]       record_ckpt;
+  logic [7:0][8:0]  record_count;
+
+  table_read_t [7:0][TAGGED_TABLES-1:0] stored_tables;
+  base_read_t [7:0]                     stored_base;
+  logic [7:0][7:0]                      stored_chooser_entry;
+  logic [7:0]                           stored_chooser_collision;
+  logic [7:0][2:0]                      stored_source;
+  logic [7:0]                           stored_split;
+
+  logic [7:0]      free;
+  logic [7:0]      lowest_free;
+  logic [7:0]      allocate_onehot;
+  logic [7:0]      resolve_onehot;
+  logic [7:0]      report_onehot;
+  logic [7:0]      younger;
+  logic [7:0]      cancel_vector;
+  logic [7:0]      live_next;
+  logic [7:0]      kept_live;
+  logic [7:0]      ckpt_kept;
+  logic [7:0]      ckpt_next;
+  logic [7:0][8:0] count_next;
+  logic [7:0][2:0] kind_right;
+  logic [7:0]      base_right;
+  logic            restore_accept;
+  logic            slack_full;
+
+  // lowest free tag, from registers only so that the accept joins last
+  assign free = ~record_live;
+  assign lowest_free = free & ~(free - 8'd1);
+
+  always_comb begin
+    allocate_tag = 3'd0;
+    for (int r = 0; r < 8; r++) begin
+      if (lowest_free[r])
+        allocate_tag = allocate_tag | 3'(r);
+    end
+  end
+
+  assign allocate_onehot = {8{request_accept}} & lowest_free;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      resolve_onehot[r] = resolve_accept & (resolve_tag == 3'(r));
+      report_onehot[r] = report_accept & report_ckpt & (report_tag == 3'(r));
+    end
+  end
+
+  // a squash in u2 frees every younger record
+  assign younger = squash ? record_older[squash_tag] : 8'd0;
+  assign live_next = (record_live | allocate_onehot) & ~resolve_onehot & ~younger;
+
+  // a resolve is cancelled when its tag is free or younger than a restore in u1 or u2
+  assign cancel_vector = free
+                       | (pending_valid ? record_older[read_tag] : 8'd0)
+                       | younger;
+  assign resolve_cancel = cancel_vector[resolve_tag];
+
+  // checkpoint slack counts
+  // a report taken at the allocating edge counts for the old owner
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      logic [8:0] count;
+      count = record_count[r];
+      count_next[r] = count;
+      if (report_onehot[r])
+        count_next[r] = 9'd1;
+      else if (report_accept & record_ckpt[r] & ~count[8])
+        count_next[r] = count + 9'd1;
+    end
+  end
+
+  assign ckpt_kept = record_ckpt | report_onehot;
+  assign ckpt_next = ckpt_kept & ~allocate_onehot;
+
+  // a tag allocated at this edge has no checkpoint, so the request accept stays out of this path
+  assign kept_live = record_live & ~resolve_onehot & ~younger;
+
+  always_comb begin
+    slack_full = 1'b0;
+    for (int r = 0; r < 8; r++)
+      slack_full = slack_full | (kept_live[r] & ckpt_kept[r] & (count_next[r] == 9'd256));
+  end
+
+  // tag state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_live <= '0;
+      record_older <= '0;
+      record_flushed <= '0;
+      record_ckpt <= '0;
+      record_count <= '0;
+    end else begin
+      record_live <= live_next;
+      record_ckpt <= ckpt_next;
+      record_count <= count_next;
+      record_flushed <= flush_start ? 8'hFF : record_flushed & ~allocate_onehot;
+      for (int r = 0; r < 8; r++)
+        record_older[r] <= allocate_onehot[r] ? 8'd0 : record_older[r] | allocate_onehot;
+    end
+  end
+
+  // fetch ready
+  assign restore_accept = resolve_accept & resolve_restore;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_ready <= 1'b0;
+      report_ready <= 1'b0;
+    end else begin
+      request_ready <= ~walk_busy_next & ~reload_pending_next & (|(~live_next)) & ~restore_accept & ~restore_before;
+      report_ready <= ~walk_busy_next & ~restore_accept & ~restore_before & ~slack_full;
+    end
+  end
+
+  // record contents, one clock gate each
+  for (genvar r = 0; r < 8; r++) begin : g_record
+    logic                            record_clk;
+    table_read_t [TAGGED_TABLES-1:0] record_tables;
+    logic [2:0][45:0]                record_kind_target;
+    base_read_t                      record_base;
+    logic [7:0]                      record_chooser_entry;
+    logic                            record_chooser_collision;
+    logic [2:0]                      record_source;
+    logic                            record_split;
+
+    itp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid & (write_tag == 3'(r))),
+      .scan_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_tables <= write_tables;
+      record_kind_target <= write_kind_target;
+      record_base <= write_base;
+      record_chooser_entry <= write_chooser_entry;
+      record_chooser_collision <= write_chooser_collision;
+      record_source <= write_source;
+      record_split <= write_split;
+    end
+
+    assign stored_tables[r] = record_tables;
+    assign stored_base[r] = record_base;
+    assign stored_chooser_entry[r] = record_chooser_entry;
+    assign stored_chooser_collision[r] = record_chooser_collision;
+    assign stored_source[r] = record_source;
+    assign stored_split[r] = record_split;
+
+    // compared ahead of the read select to keep the select out of the u1 path
+    for (genvar k = 0; k < 3; k++) begin : g_kind
+      assign kind_right[r][k] = record_kind_target[k] == compare_target;
+    end
+    assign base_right[r] = record_base.target == compare_target;
+  end
+
+  // update read
+  assign read_tables = stored_tables[read_tag];
+  assign read_base_hit = stored_base[read_tag].hit;
+  assign read_base_collision = stored_base[read_tag].collision;
+  assign read_base_confidence = stored_base[read_tag].confidence;
+  assign read_chooser_entry = stored_chooser_entry[read_tag];
+  assign read_chooser_collision = stored_chooser_collision[read_tag];
+  assign read_source = stored_source[read_tag];
+  assign read_split = stored_split[read_tag];
+  assign read_kind_right = kind_right[read_tag];
+  assign read_base_right = base_right[read_tag];
+  assign read_flushed = record_flushed[read_tag];
+  assign read_ckpt = record_ckpt[read_tag];
+
+endmodule
