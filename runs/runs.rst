@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the SS corner with 5% OCV (10% on the macros) and 35 ps of setup uncertainty. Placement figures use placement parasitics and ideal clocks, so they are estimates. Area is standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - s01
+     - 6 and 8 tagged tables
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,529 / 36,309
+     - 4,805 / 5,408
+     - s01-first-synthesis.rst
+   * - p01
+     - 6 tables, RTL of 22:37
+     - global and detailed placement
+     - -56.6
+     - -130.0
+     - not timed
+     - not routed
+     - not routed
+     - about 33,200
+     - about 4,850
+     - p01-p02-first-placement.rst
+   * - p02
+     - 6 tables, completed RTL
+     - global and detailed placement
+     - -22.0
+     - -81.9
+     - not timed
+     - not routed
+     - not routed
+     - 33,449
+     - 5,502
+     - p01-p02-first-placement.rst
