@@ -20,7 +20,9 @@ module itp_chooser (
   logic [63:0] write_mask;
 
   logic       s1_collision;
-  logic [2:0] s1_entry;
+  logic [7:0] s1_entry_select;
+
+  logic [7:0] row_entry;
 
   logic       s2_collision;
   logic [7:0] s2_entry;
@@ -66,22 +68,28 @@ module itp_chooser (
   // collision with the write in flight
   always_ff @(posedge s1_clk) begin
     s1_collision <= write_enable & (write_address == read_address);
-    s1_entry <= read_entry;
+    s1_entry_select <= 8'd1 << read_entry;
   end
 
-  // entry select
+  // entry select, a collided read giving the empty entry
+  always_comb begin
+    row_entry = '0;
+    for (int slot = 0; slot < 8; slot++)
+      row_entry = row_entry | (read_row[8 * slot +: 8] & {8{s1_entry_select[slot]}});
+    row_entry = row_entry & {8{~s1_collision}};
+  end
+
   always_ff @(posedge s2_clk) begin
     s2_collision <= s1_collision;
-    s2_entry <= read_row[8 * s1_entry +: 8];
+    s2_entry <= row_entry;
   end
 
-  // a collided read gives the empty entry
   assign collision = s2_collision;
-  assign entry = s2_entry & {8{~s2_collision}};
+  assign entry = s2_entry;
 
-  assign choice[0] = choose_kind(entry, 3'b011);
-  assign choice[1] = choose_kind(entry, 3'b101);
-  assign choice[2] = choose_kind(entry, 3'b110);
-  assign choice[3] = choose_kind(entry, 3'b111);
+  assign choice[0] = choose_kind(s2_entry, 3'b011);
+  assign choice[1] = choose_kind(s2_entry, 3'b101);
+  assign choice[2] = choose_kind(s2_entry, 3'b110);
+  assign choice[3] = choose_kind(s2_entry, 3'b111);
 
 endmodule

@@ -24,7 +24,6 @@ module itp_records
   input  logic                            report_accept,
   input  logic                            report_ckpt,
   input  logic [2:0]                      report_tag,
-  input  logic [2:0]                      read_tag,
   input  logic [45:0]                     compare_target,
   output table_read_t [TAGGED_TABLES-1:0] read_tables,
   output logic                            read_base_hit,
@@ -62,6 +61,32 @@ module itp_records
   logic [7:0][2:0]                      stored_source;
   logic [7:0]                           stored_split;
 
+  typedef struct packed {
+    table_read_t [TAGGED_TABLES-1:0] tables;
+    logic                            base_hit;
+    logic                            base_collision;
+    logic [1:0]                      base_confidence;
+    logic [7:0]                      chooser_entry;
+    logic                            chooser_collision;
+    logic [2:0]                      source;
+    logic                            split;
+    logic [2:0]                      kind_right;
+    logic                            base_right;
+    logic                            flushed;
+    logic                            ckpt;
+    logic [7:0]                      older;
+  } readout_t;
+
+  localparam int LOAD_LIMIT = 24;
+  localparam int READ_BITS = $bits(readout_t);
+  localparam int SLICES = (READ_BITS + LOAD_LIMIT - 1) / LOAD_LIMIT;
+
+  readout_t [7:0]  readable;
+  readout_t        readout;
+  logic [7:0]      full;
+  logic [7:0]      full_except;
+  logic            tag_left;
+
   logic [7:0]      free;
   logic [7:0]      lowest_free;
   logic [7:0]      allocate_onehot;
@@ -70,7 +95,6 @@ module itp_records
   logic [7:0]      younger;
   logic [7:0]      cancel_vector;
   logic [7:0]      live_next;
-  logic [7:0]      kept_live;
   logic [7:0]      ckpt_kept;
   logic [7:0]      ckpt_next;
   logic [7:0][8:0] count_next;
@@ -106,7 +130,7 @@ module itp_records
 
   // a resolve is cancelled when its tag is free or younger than a restore in u1 or u2
   assign cancel_vector = free
-                       | (pending_valid ? record_older[read_tag] : 8'd0)
+                       | (pending_valid ? readout.older : 8'd0)
                        | younger;
   assign resolve_cancel = cancel_vector[resolve_tag];
 
@@ -127,14 +151,19 @@ module itp_records
   assign ckpt_kept = record_ckpt | report_onehot;
   assign ckpt_next = ckpt_kept & ~allocate_onehot;
 
-  // a tag allocated at this edge has no checkpoint, so the request accept stays out of this path
-  assign kept_live = record_live & ~resolve_onehot & ~younger;
-
+  // A tag allocated at this edge has no checkpoint, so the request accept stays
+  // out of this path. The resolve port is left out too and joins in the ready
+  // registers below, because its pins arrive last.
+  // the count reaches 256 at this edge from 255 or stays there, so no adder is in the path
   always_comb begin
-    slack_full = 1'b0;
     for (int r = 0; r < 8; r++)
-      slack_full = slack_full | (kept_live[r] & ckpt_kept[r] & (count_next[r] == 9'd256));
+      full[r] = record_live[r] & ~younger[r] & record_ckpt[r] & ~report_onehot[r]
+              & ((record_count[r] == 9'd256) | (report_accept & (record_count[r] == 9'd255)));
+    for (int r = 0; r < 8; r++)
+      full_except[r] = |(full & ~(8'd1 << r));
   end
+
+  assign slack_full = resolve_accept ? full_except[resolve_tag] : |full;
 
   // tag state
   always_ff @(posedge clk) begin
@@ -155,15 +184,17 @@ module itp_records
   end
 
   // fetch ready
+  // an accepted resolve always frees its own tag
   assign restore_accept = resolve_accept & resolve_restore;
+  assign tag_left = |(~(record_live | allocate_onehot) | younger) | resolve_accept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_ready <= 1'b0;
       report_ready <= 1'b0;
     end else begin
-      request_ready <= ~walk_busy_next & ~reload_pending_next & (|(~live_next)) & ~restore_accept & ~restore_before;
-      report_ready <= ~walk_busy_next & ~restore_accept & ~restore_before & ~slack_full;
+      request_ready <= ~walk_busy_next & ~reload_pending_next & ~restore_before & tag_left & ~restore_accept;
+      report_ready <= ~walk_busy_next & ~restore_before & ~slack_full & ~restore_accept;
     end
   end
 
@@ -207,20 +238,46 @@ module itp_records
       assign kind_right[r][k] = record_kind_target[k] == compare_target;
     end
     assign base_right[r] = record_base.target == compare_target;
+
+    assign readable[r] = {stored_tables[r], stored_base[r].hit, stored_base[r].collision, stored_base[r].confidence,
+                          stored_chooser_entry[r], stored_chooser_collision[r], stored_source[r], stored_split[r],
+                          kind_right[r], base_right[r], record_flushed[r], record_ckpt[r], record_older[r]};
   end
 
   // update read
-  assign read_tables = stored_tables[read_tag];
-  assign read_base_hit = stored_base[read_tag].hit;
-  assign read_base_collision = stored_base[read_tag].collision;
-  assign read_base_confidence = stored_base[read_tag].confidence;
-  assign read_chooser_entry = stored_chooser_entry[read_tag];
-  assign read_chooser_collision = stored_chooser_collision[read_tag];
-  assign read_source = stored_source[read_tag];
-  assign read_split = stored_split[read_tag];
-  assign read_kind_right = kind_right[read_tag];
-  assign read_base_right = base_right[read_tag];
-  assign read_flushed = record_flushed[read_tag];
-  assign read_ckpt = record_ckpt[read_tag];
+  // The tag of the resolve is held one-hot, one copy for each slice of the
+  // readout, so that no select bit carries the whole record width.
+  for (genvar g = 0; g < SLICES; g++) begin : read_slice
+    localparam int LOW = g * LOAD_LIMIT;
+    localparam int WIDTH = (READ_BITS - LOW < LOAD_LIMIT) ? READ_BITS - LOW : LOAD_LIMIT;
+
+    (* keep *) logic [7:0] u0_read_select;
+    logic [WIDTH-1:0] slice;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      u0_read_select <= 8'd1 << resolve_tag;
+
+    always_comb begin
+      slice = '0;
+      for (int r = 0; r < 8; r++)
+        slice = slice | (readable[r][LOW +: WIDTH] & {WIDTH{u0_read_select[r]}});
+    end
+
+    assign readout[LOW +: WIDTH] = slice;
+  end
+
+  assign read_tables = readout.tables;
+  assign read_base_hit = readout.base_hit;
+  assign read_base_collision = readout.base_collision;
+  assign read_base_confidence = readout.base_confidence;
+  assign read_chooser_entry = readout.chooser_entry;
+  assign read_chooser_collision = readout.chooser_collision;
+  assign read_source = readout.source;
+  assign read_split = readout.split;
+  assign read_kind_right = readout.kind_right;
+  assign read_base_right = readout.base_right;
+  assign read_flushed = readout.flushed;
+  assign read_ckpt = readout.ckpt;
 
 endmodule

@@ -48,7 +48,7 @@ module itp_select
   base_read_t                      s3_base;
   logic [7:0]                      s3_chooser_entry;
   logic                            s3_chooser_collision;
-  logic [3:0][1:0]                 s3_choice;
+  logic [2:0]                      s3_source;
 
   logic        s4_valid;
   logic        s4_hit;
@@ -91,6 +91,20 @@ module itp_select
       kind_target[table_kind(TAGGED_TABLES, t)] = kind_target[table_kind(TAGGED_TABLES, t)] | (table_target[t] & {46{provider[t]}});
   end
 
+  // three-way choice and base fallback
+  always_comb begin
+    case (kind_hit)
+      3'b000: source = base_read.hit ? SOURCE_BASE : SOURCE_NONE;
+      3'b001: source = SOURCE_GLOBAL;
+      3'b010: source = SOURCE_PATH;
+      3'b100: source = SOURCE_CALL;
+      3'b011: source = {1'b1, chooser_choice[0]};
+      3'b101: source = {1'b1, chooser_choice[1]};
+      3'b110: source = {1'b1, chooser_choice[2]};
+      default: source = {1'b1, chooser_choice[3]};
+    endcase
+  end
+
   // parity errors count as the request leaves s3, squashed or not
   assign parity_increment = s2_valid & ~fetch_stall & ~reset & (|table_parity_error);
 
@@ -106,25 +120,12 @@ module itp_select
     s3_base <= base_read;
     s3_chooser_entry <= chooser_entry;
     s3_chooser_collision <= chooser_collision;
-    s3_choice <= chooser_choice;
+    s3_source <= source;
   end
 
-  // three-way choice and base fallback
+  // predicted target
   always_comb begin
-    case (s3_kind_hit)
-      3'b000: source = s3_base.hit ? SOURCE_BASE : SOURCE_NONE;
-      3'b001: source = SOURCE_GLOBAL;
-      3'b010: source = SOURCE_PATH;
-      3'b100: source = SOURCE_CALL;
-      3'b011: source = {1'b1, s3_choice[0]};
-      3'b101: source = {1'b1, s3_choice[1]};
-      3'b110: source = {1'b1, s3_choice[2]};
-      default: source = {1'b1, s3_choice[3]};
-    endcase
-  end
-
-  always_comb begin
-    case (source)
+    case (s3_source)
       SOURCE_BASE: target = s3_base.target;
       SOURCE_GLOBAL: target = s3_kind_target[0];
       SOURCE_PATH: target = s3_kind_target[1];
@@ -133,7 +134,7 @@ module itp_select
     endcase
   end
 
-  assign predicted = source != SOURCE_NONE;
+  assign predicted = s3_source != SOURCE_NONE;
 
   always_ff @(posedge s4_clk) begin
     if (reset | squash | ~s3_valid) begin
@@ -162,7 +163,7 @@ module itp_select
   assign record_base = s3_base;
   assign record_chooser_entry = s3_chooser_entry;
   assign record_chooser_collision = s3_chooser_collision;
-  assign record_source = source;
+  assign record_source = s3_source;
   assign record_split = (s3_kind_hit[0] & s3_kind_hit[1] & (s3_kind_target[0] != s3_kind_target[1]))
                       | (s3_kind_hit[0] & s3_kind_hit[2] & (s3_kind_target[0] != s3_kind_target[2]))
                       | (s3_kind_hit[1] & s3_kind_hit[2] & (s3_kind_target[1] != s3_kind_target[2]));

@@ -34,10 +34,12 @@ module itp_table (
   logic [6:0]  s1_index;
   logic [12:0] s1_tag;
 
-  logic [3:0]  s2_tag_equal;
-  logic [7:0]  s2_parity;
+  logic        tag_equal;
+  logic        parity_bad;
+
+  logic        s2_hit;
+  logic        s2_parity_error;
   logic        s2_collision;
-  logic        s2_allowed;
   logic [6:0]  s2_index;
   logic [12:0] s2_tag;
   logic [45:0] s2_target;
@@ -67,19 +69,15 @@ module itp_table (
     s1_tag <= read_tag;
   end
 
-  // partial tag compare and parity
+  // tag compare and parity, the counters outside it
   assign row_tag = read_row[62:50];
+  assign tag_equal = row_tag == s1_tag;
+  assign parity_bad = ^read_row[63:4];
 
   always_ff @(posedge s2_clk) begin
-    s2_tag_equal[0] <= row_tag[3:0] == s1_tag[3:0];
-    s2_tag_equal[1] <= row_tag[7:4] == s1_tag[7:4];
-    s2_tag_equal[2] <= row_tag[11:8] == s1_tag[11:8];
-    s2_tag_equal[3] <= row_tag[12] == s1_tag[12];
-    for (int group = 0; group < 7; group++)
-      s2_parity[group] <= ^read_row[4 + 8 * group +: 8];
-    s2_parity[7] <= ^read_row[63:60];
+    s2_hit <= tag_equal & ~parity_bad & ~s1_collision & s1_allowed;
+    s2_parity_error <= tag_equal & parity_bad & ~s1_collision;
     s2_collision <= s1_collision;
-    s2_allowed <= s1_allowed;
     s2_index <= s1_index;
     s2_tag <= s1_tag;
     s2_target <= read_row[49:4];
@@ -87,9 +85,8 @@ module itp_table (
     s2_useful <= read_row[1:0];
   end
 
-  // hit and parity error
-  assign hit = (&s2_tag_equal) & ~(^s2_parity) & ~s2_collision & s2_allowed;
-  assign parity_error = (&s2_tag_equal) & (^s2_parity) & ~s2_collision;
+  assign hit = s2_hit;
+  assign parity_error = s2_parity_error;
   assign collision = s2_collision;
   assign index = s2_index;
   assign tag = s2_tag;

@@ -14,7 +14,6 @@ module itp_update
   input  logic [2:0]                           res_tag,
   input  logic                                 resolve_cancel,
   output logic                                 resolve_ready,
-  output logic [2:0]                           read_tag,
   output logic [45:0]                          compare_target,
   input  table_read_t [TAGGED_TABLES-1:0]      read_tables,
   input  logic                                 read_base_hit,
@@ -131,7 +130,6 @@ module itp_update
   logic [3:0]              entry_changed;
   logic                    chooser_train;
 
-  assign read_tag = u0_tag;
   assign compare_target = u0_target;
 
   // resolve port registers

@@ -110,7 +110,6 @@ module jubbah_itp
   logic                            parity_increment;
 
   logic                            resolve_cancel;
-  logic [2:0]                      read_tag;
   logic [45:0]                     compare_target;
   table_read_t [TAGGED_TABLES-1:0] read_tables;
   logic                            read_base_hit;
@@ -419,7 +418,6 @@ module jubbah_itp
     .report_accept           (report_accept),
     .report_ckpt             (fetch_hist_ckpt),
     .report_tag              (fetch_hist_tag),
-    .read_tag                (read_tag),
     .compare_target          (compare_target),
     .read_tables             (read_tables),
     .read_base_hit           (read_base_hit),
@@ -458,7 +456,6 @@ module jubbah_itp
     .res_tag                (res_tag),
     .resolve_cancel         (resolve_cancel),
     .resolve_ready          (resolve_ready),
-    .read_tag               (read_tag),
     .compare_target         (compare_target),
     .read_tables            (read_tables),
     .read_base_hit          (read_base_hit),
