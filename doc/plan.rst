@@ -1,14 +1,14 @@
 jubbah-itp implementation plan
 ==============================
 
-jubbah-itp predicts the target of indirect branches for one core of a 96-core server chip. It is hardened as one flat ASAP7 block, ``jubbah_itp``, that closes at 850 MHz at the SS corner (0.63 V, 100 C). The fetch unit sends one request per cycle with a 48-bit PC and receives, five cycles later, a hit flag and a 46-bit word-aligned target. The fetch unit also reports the outcome of every fetch block, and the back end resolves every predicted block. Five to nine tables are read for each request (six at the default count). Tagged tables are indexed and tagged with a hash of the PC and of one of three speculative histories (global direction, path of taken targets, call stack). A PC-indexed base table answers when no tagged table hits, and a per-branch chooser picks between the history kinds that hit.
+jubbah-itp predicts the target of indirect branches for one core of a 96-core server chip. It is hardened as one flat ASAP7 block, ``jubbah_itp``, that closes at 850 MHz at the SS corner (0.63 V, 100 C). The fetch unit sends one request per cycle with a 48-bit PC and receives, five cycles later, a hit flag and a 46-bit word-aligned target. The fetch unit also reports the outcome of every fetch block, and the back end resolves every predicted block. Five to nine tables are read for each request (nine at the default count). Tagged tables are indexed and tagged with a hash of the PC and of one of three speculative histories (global direction, path of taken targets, call stack). A PC-indexed base table answers when no tagged table hits, and a per-branch chooser picks between the history kinds that hit.
 
 This document is the functional specification and the implementation plan. Port-level behaviour, including every case in which requests meet on one resource, is in the interface specification (doc/interface.rst). The reference model (model/) follows this document bit for bit.
 
 Parameters
 ----------
 
-``TAGGED_TABLES`` is a parameter of the top with the range 4 to 8 and the default 6. The package ``itp_pkg`` holds the table list of every count, in the order below. Tables are numbered from 0 in this order, and within a kind they are in order of increasing history length.
+``TAGGED_TABLES`` is a parameter of the top with the range 4 to 8 and the default 8. The package ``itp_pkg`` holds the table list of every count, in the order below. Tables are numbered from 0 in this order, and within a kind they are in order of increasing history length.
 
 .. list-table:: Tagged tables for each count
    :header-rows: 1
@@ -38,7 +38,7 @@ Parameters
      - 4, 8, 16
      - 4, 16
 
-The design count is 6 until the first synthesis has been measured (runs/).
+The design count is 8. The first synthesis (run s01) gave 32,529 cells at six tagged tables and 36,309 at eight, and eight comes nearest the estimate of 48,000 placed cells.
 
 Notation
 --------
@@ -257,3 +257,360 @@ Modes and test
 --------------
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports are driven at 100 MHz from one tester clock, in phase, and ``scan_en`` and ``scan_mode`` are 1. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses eight chains whose lengths lie within 5% of each other, stitched by location. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The block is a rectangle of aspect 2:1 with its long edges facing north and south. Its size is derived from the synthesized netlist by flow/scripts/core_size.tcl before the floorplan is made. The script adds the area by which the scan swap will enlarge the flops, divides the total by the utilization of 56%, and takes the core height as the square root of half of that area, rounded up to a whole number of row pairs (0.54 um). The core width is twice the height. A margin of eight rows (2.16 um) is left on the north and south edges and twice that on the west and east edges, which keeps the die at the aspect of the core.
+
+.. list-table:: Outline at eight tagged tables (run p03)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 35,846 cells, 5,416.8 um2
+   * - Area added by the scan twins
+     - 9,815 flops, 715.5 um2
+   * - Macros
+     - 10, 2,809.0 um2
+   * - Core area needed at 56%
+     - 15,966.5 um2
+   * - Core
+     - 179.28 x 89.64 um (166 row pairs)
+   * - Die
+     - 187.92 x 93.96 um, core origin at (4.32, 2.16) um
+   * - Utilization without taps
+     - 55.64%
+   * - Utilization at the floorplan
+     - 56.22%
+
+Because the height is rounded up, the estimate lands below 56%. The 3,300 tap cells (96.2 um2) then add 0.6 points, and the floorplan of p03 measures 56.22%, inside the one point that the floorplan check allows. Utilization is judged on the floorplan only, because placement adds buffers and repair cells.
+
+The outline is fixed at RTL freeze, which has not happened yet. Until then it is derived again from every synthesis.
+
+Macro band
+~~~~~~~~~~
+
+The ten macros (8.36 x 33.6 um each) stand in one row across the middle of the core, from y = 30.24 to 63.84 um. The band is centred on the core and snapped to 2.16 um, the common pitch of the rows and the M4 tracks, so that the macro pins lie on their tracks. In p03 it sits 0.06 um from the core centre. An unmirrored macro has its signal pins on its west edge, and its supply pins are M4 stripes across its full width. Signals cross the band on M5 to M7 above the macros, which block M1 to M4.
+
+The macros are grouped by history kind. In each group the two tables with the shortest histories face each other across a channel of 14 um, the west one mirrored (MY), so that both pin edges face the channel. The channel holds that pair's address drivers, tag compare, parity and write registers, and only hits, targets and counters leave it. A third table of a kind is placed on the west side of its group, also mirrored, with a strip of 10 um on its pin side for its own logic. A kind with a single table is laid out the same way.
+
+.. list-table:: Macro row at eight tagged tables (run p03)
+   :header-rows: 1
+
+   * - Group
+     - Macros from west to east
+     - Width (um)
+   * - Global direction (24, 160, 640 bits)
+     - table 2 (MY), strip, table 0 (MY), channel, table 1 (R0)
+     - 49.08
+   * - Path (4, 8, 16 targets)
+     - table 5 (MY), strip, table 3 (MY), channel, table 4 (R0)
+     - 49.08
+   * - Base and chooser
+     - base (MY), channel, chooser (R0)
+     - 30.72
+   * - Call stack (4, 16 frames)
+     - table 6 (MY), channel, table 7 (R0)
+     - 30.72
+
+The fixed width of the row is 10 x 8.36 + 4 x 14 + 2 x 10 = 159.60 um. The outer groups sit flush with the west and east edges of the core to leave no sliver of row outside them, and the three gaps between groups take the remaining 19.68 um (6.56 um each). The gaps carry north-south routing. flow/scripts/macro_place.tcl builds the row from the macros that it finds in the netlist, and stops with FLW 104 when a gap would fall below 5 um, that is when the fixed width exceeds the core width less 15 um. In p03 the row fits with 4.68 um to spare. The floorplan check confirms that each pair faces across its channel with the west macro mirrored.
+
+Keep-outs and rows
+~~~~~~~~~~~~~~~~~~
+
+Each macro has a placement blockage that reaches 2.0 um beyond it to the west and east and 1.08 um (four rows) to the north and south. The rows are cut back by the same halo. A channel therefore keeps 10 um of row, a strip 6 um and a gap about 2.5 um. Tap cells are placed every 30 um along the rows in a checkerboard and at both ends of every row. The short rows beside the macros therefore get a tap at each end.
+
+.. list-table:: Row area in p03
+   :header-rows: 1
+
+   * - Region
+     - Row area (um2)
+   * - North of the macro band
+     - 4,856
+   * - Inside the band (channels, strips and gaps)
+     - 1,996
+   * - South of the macro band
+     - 4,904
+   * - Total
+     - 11,756
+
+Cells and taps (6,225.5 um2 after the scan swap) take 53% of the row area.
+
+No region is fenced. Timing-driven placement is expected to put the request and report port registers, the hash units, the history unit and the final select with the prediction registers in the north band. The resolve port registers, the records and the update unit belong in the south band, and their write paths run north into each channel. The APB unit sits near its pins at the west edge, and the scan port buffers at the east edge.
+
+Pins
+~~~~
+
+Every port is placed by flow/scripts/pin_place.tcl on the edge that faces its neighbour, spread evenly over its span and snapped to the routing tracks. North and south pins are on M5, west and east pins on M4, each 0.192 um deep. The spans start 4 um from the die corners.
+
+.. list-table:: Pin edges (run p03)
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and span
+     - Layer
+     - Count
+   * - Outcome report and request
+     - ``fetch_hist_*``, ``fetch_req_*``, ``fetch_stall``
+     - north, x = 4.4 to 92.6 um
+     - M5
+     - 106
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - north, centre (x = 93.5 and 94.5 um)
+     - M5
+     - 2
+   * - Prediction
+     - ``pred_*``
+     - north, x = 95.8 to 183.0 um
+     - M5
+     - 51
+   * - Resolve
+     - ``res_*``
+     - south, x = 4.9 to 183.0 um
+     - M5
+     - 102
+   * - APB
+     - ``apb_*``
+     - west, y = 4.5 to 89.4 um
+     - M4
+     - 79
+   * - Scan
+     - ``scan_*``
+     - east, y = 6.4 to 87.6 um
+     - M4
+     - 18
+
+The script fails (FLW 111) when a port matches no interface.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry supply only. Global routing holds back 25% of each layer for the detailed router.
+
+Power grid
+----------
+
+The grid is built by flow/scripts/pdn.tcl. Every layer carries a VDD and a VSS strap in each pitch.
+
+.. list-table:: Grid straps
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 
+     - rows (0.27)
+     - 
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 21.6
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 10.8
+     - 2.7
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 10.8
+     - 2.7
+   * - M5 over each macro
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.16
+     - 0.6
+
+M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 crosses M6 at every pitch (20 rows). M6 and M8 are both horizontal and never meet, and sparse M7 straps join them. The M7 straps take about 5% of the M7 tracks, which otherwise carry signals, and p03 has 8 VDD and 9 VSS straps on M7. Over each macro the M5 straps are 2.16 um apart, which gives every M4 supply stripe of the macro about four crossings, and they continue into M6.
+
+The via arrays that the grid generator builds by default break the V6 spacing rule and the wide-wire rules on V8 of the deck. The M6 to M7 connection is therefore made with a cut pitch of 0.078 um and the M8 to M9 connection with 0.114 um.
+
+The M9 straps are the supply pins of the block (17 for VDD and 17 for VSS in p03) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. The drop has not been measured yet, because no routed database exists. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Port
+     - Period (ps)
+   * - ``func``
+     - ``clk``
+     - ``clk``
+     - 1,176
+   * - ``func``
+     - ``pclk``
+     - ``apb_pclk``
+     - 10,000
+   * - ``shift``
+     - ``tester``
+     - ``clk`` and ``apb_pclk``
+     - 10,000
+
+Setup is timed at the SS corner (0.63 V, 100 C) and hold at SS and FF (0.77 V). Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. On-chip variation is 5% early and late on every cell and net. The register-file model has only a typical view and carries twice that derate (10%). Every figure that rests on that model is an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays count from the mean clock arrival at the registers of the block. Before the clock tree they are set against the ideal clock, and after it against the measured mean at every corner. Every input except ``fetch_stall`` goes first to a port register, and every output comes from a register, the ready outputs through their reset gate. Drivers are BUFx4_ASAP7_75t_R and loads 10 fF. The minimum delays are 0.
+
+.. list-table:: Time left inside the block for each port path (func)
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay (ps)
+     - Inside the block (ps)
+     - Covers
+   * - ``fetch_*`` inputs
+     - 530
+     - 1,176 - 530 - 35 = 611
+     - port buffer, wire and setup of the port register
+   * - ``fetch_stall``
+     - 530
+     - 611
+     - wire, buffer tree and setup at the stage clock gates and ``ren_in``
+   * - ``res_*`` inputs
+     - 640
+     - 1,176 - 640 - 35 = 501
+     - wire and setup, and the fetch ready registers loaded from the resolve pins
+   * - ``pred_*``, ``fetch_req_ready``, ``fetch_hist_ready``
+     - 590
+     - 1,176 - 590 - 35 = 551
+     - clock to output, reset gate and wire to the north edge
+   * - ``res_ready``
+     - 640
+     - 501
+     - clock to output, reset gate and wire to the south edge
+   * - ``apb_*``
+     - 4,000
+     - 10,000 - 4,000 - 35 = 5,965
+     - register bus logic
+   * - ``scan_in``, ``scan_out``
+     - 588
+     - 1,176 - 588 - 35 = 553
+     - wire to the first or from the last flop of a chain
+   * - every port in ``shift``
+     - 4,000
+     - 5,965
+     - scan shift
+
+A port register clocked after the mean gains its lateness on an input path and loses it on an output path, and one clocked before the mean does the reverse. Sign-off therefore holds the registers on port paths within 58.8 ps (5% of the period) of the mean at every corner. Because the minimum delays are 0, an input register clocked after the mean also needs its lateness, its hold time and 10 ps in the input path, which hold repair adds.
+
+The scan ports carry nothing in ``func``. Half the core cycle on each side keeps their wires timed. ``rst_n`` and ``apb_presetn`` have no budget, because they are asynchronous.
+
+Macro read and the stages after it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model gives a read delay of 218 ps from ``rclk`` and a setup and a hold of 50 ps on the address and enable pins. With the late derate of 10% the read takes 240 ps. S2 therefore starts 240 ps after the macro clock and has 1,176 - 240 - 35 = 901 ps, plus the time by which the macro clock runs early (below), for the wire to the channel, the partial compares, the parity terms and the setup of its registers. S3 and S4 begin at a register and have the full cycle less uncertainty. The worst setup slacks of S2, S3 and S4 must lie within 100 ps of each other after routing. At six tables the placement p02 gave 758.8, 506.6 and 415.9 ps (343 ps apart), and the RTL then moved work from S3 and S4 into S2. The balance at eight tables has not been measured yet.
+
+The macro clock pins are taken off the clock nets before the tree is built, because the tree builder would give them a tree of their own that runs well ahead of the registers. Each macro then gets its own buffer, fed from the register tree two levels above the leaf nearest to its pins (MACRO_CLOCK_LEVELS). The macros are clocked about one buffer ahead of their registers. S1 gives up that buffer delay to S2, and the address and enable pins gain it as hold margin.
+
+Stall path
+~~~~~~~~~~
+
+``fetch_stall`` is the one input that is not registered first. It goes from its pin to the enables of the stage clock gates, to ``ren_in`` of every macro and to the accept logic, and must reach all of them in 611 ps less their setup. A clock gate is clocked earlier than the registers that it drives, and the time by which it runs ahead of the mean also comes out of this budget once the tree is built. At six tables the placement p02 left 282.0 ps of slack on this path with ideal clocks.
+
+Crossings
+~~~~~~~~~
+
+Every crossing and raw reset is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period (1,176 ps) and has no hold check.
+
+.. list-table:: Bounded paths
+   :header-rows: 1
+
+   * - From
+     - To
+     - Why a bound is enough
+   * - ``rst_n``
+     - clear of the core reset synchronizer
+     - asynchronous assertion, release through two flops
+   * - ``apb_presetn``
+     - clear of the APB reset synchronizer
+     - asynchronous assertion, release through two flops
+   * - ``pclk`` (handshake request)
+     - first stage of ``u_apb.u_request_sync``
+     - two-flop synchronizer
+   * - held word ``u_apb.apb_word``
+     - ``clk`` registers
+     - the word is stable for at least two core cycles before the synchronized request loads it
+   * - ``clk`` (acknowledge, reload request, busy, Gray-coded parity count)
+     - first stages of their synchronizers in ``pclk``
+     - two-flop synchronizers
+   * - lockup latches ``scan_lockup_*``
+     - next scan flop
+     - scan data only, nothing in ``func``
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. Timing is repaired after the constraints have been read again on the built tree, with margins of 10 ps for setup and 15 ps for hold. The trunk nets are routed at twice the default width and spacing, and the leaf nets keep the default rule. Insertion delay and skew have not been measured yet at eight tables.
+
+Scan
+----
+
+Full scan uses eight chains. After the floorplan, flow/scripts/scan_swap.tcl replaces every DFFHQN flop by the SDFH flop of the same drive and flavour, connects its scan enable to ``scan_en`` and moves the test enable of every inferred clock gate from its tie cell to ``scan_en``. Until the chains are stitched, each scan input loops back to the flop's own output, to avoid a tie net with thousands of loads during global placement. The reset synchronizer flops (DFFASRHQN) have no scan twin and stay out of the chains. In ``shift`` (``scan_mode`` high) their outputs are bypassed and the resets come straight from the pins.
+
+The chains are stitched after global placement by flow/scripts/scan_stitch.tcl. The scan flops are sorted from west to east and cut into eight slices of equal count. The chain lengths therefore differ by one flop at most, well inside the 5% that the specification allows. The script stops (FLW 917) if they differ by more. Within a slice the flops are walked in bands 2 um high, in alternating directions, so that neighbours in the chain are neighbours on the die. Each chain begins and ends at a port buffer (BUFx2_ASAP7_75t_L) placed at its pin, and the order is written to scan_chains.txt beside the database. A synchronizer first stage is never the last flop before a lockup latch or ``scan_out``, because it may drive nothing but its second stage.
+
+The ``pclk`` flops of a slice are gathered into one run, inserted after the ``clk`` flop nearest to them. Every chain thus starts and ends on ``clk``, like its ports. At each change of clock tree a lockup latch (DLLx1_ASAP7_75t_L) is inserted, clocked by the launching flop's clock and open while that clock is low. It holds the bit across the skew between the two trees. In ``shift`` both clock ports are driven from one tester clock in phase. At six tables (p02) the chains held 1,078 or 1,079 flops, and all ``pclk`` flops fell into chain 0, which held both lockup latches. At eight tables the floorplan counts 9,815 flops with a scan twin, about 1,227 for each chain. The stitched chains at eight tables have not been measured yet.
+
+Sign-off
+--------
+
+The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of this specification from signoff/jubbah_itp.limits.toml, which the project does not change: the cell ceiling, the 3% drop, the routing layers, the macro power, the clocks, the port budgets and the goals. The configuration adds what follows the implementation: the synthesized netlist, the final database and the GDS, the two modes with their SDC files, the project's model of the macro (macros/fakeregfile_128x64.v), the scan logic inserted on the layout, every crossing with its reason, and the allowed unread inputs, constant outputs and lockup latches. Each check that does not pass yet stands in signoff/pending with its cause.
+
+``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
+
+.. list-table:: The project's own checks
+   :header-rows: 1
+
+   * - Script
+     - Run by
+     - Measures
+   * - scripts/check_floorplan.tcl
+     - ``make floorplan``, ``make place``
+     - utilization within one point of 56%, keep-outs, pin edges, macro orientation and band, routing and supply pin layers, chain count and balance
+   * - scripts/check_place_reports.py
+     - ``make place``
+     - unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins
+   * - scripts/check_targets.tcl
+     - ``make checks``
+     - utilization, SLVT share (at most 28%), placed cells against 48,000, stage balance of S2 to S4 (within 100 ps), register fanout in the prediction path and history unit (at most 24), clock insertion and skew
+   * - scripts/scan_shift.py
+     - ``make checks``
+     - a shift simulation through every chain of the netlist
+   * - scripts/reset_xcheck.sh
+     - ``make checks``
+     - a four-state simulation (Icarus) in which no control output is unknown after reset
+
+``make checks`` reads the newest database of the flow, or the one that CHECK_DB names, and uses the extracted parasitics of the final database when they exist. Its figures on a placed database are estimates.
