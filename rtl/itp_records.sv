@@ -252,16 +252,21 @@ module itp_records
     localparam int WIDTH = (READ_BITS - LOW < LOAD_LIMIT) ? READ_BITS - LOW : LOAD_LIMIT;
 
     (* keep *) logic [7:0] u0_read_select;
+    logic [WIDTH-1:0] masked [8];
     logic [WIDTH-1:0] slice;
 
     (* keep *)
     always_ff @(posedge clk)
       u0_read_select <= 8'd1 << resolve_tag;
 
+    for (genvar r = 0; r < 8; r++) begin : read_mask
+      assign masked[r] = readable[r][LOW +: WIDTH] & {WIDTH{u0_read_select[r]}};
+    end
+
     always_comb begin
       slice = '0;
       for (int r = 0; r < 8; r++)
-        slice = slice | (readable[r][LOW +: WIDTH] & {WIDTH{u0_read_select[r]}});
+        slice = slice | masked[r];
     end
 
     assign readout[LOW +: WIDTH] = slice;

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# usage: scripts/checks_selftest.sh DATABASE.odb [SOURCE_ROOT]
+set -u -o pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+database=${1:?usage: scripts/checks_selftest.sh DATABASE.odb [SOURCE_ROOT]}
+sources=${2:-$project}
+chains=$(dirname "$database")/scan_chains.txt
+work=$project/build/checks/selftest
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# A script passes its test only when it exits 1 on the bad input and names
+# the fault, so a script that cannot run at all does not count as a catch.
+expect() {
+  local name=$1 pattern=$2 log=$3 status=$4
+  if [ "$status" -eq 1 ] && grep -Eq "$pattern" "$log"; then
+    echo "PASS $name: caught ($(grep -Em1 "$pattern" "$log"))"
+  else
+    echo "FAIL $name: not caught, exit $status, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+# register with 30 more loads
+"$project/tests/cases/fanout_30_loads.tcl" "$database" "$work/fanout_30.odb" > "$work/fanout_case.log" 2>&1
+"$project/scripts/check_targets.tcl" "$work/fanout_30.odb" > "$work/check_targets.log" 2>&1
+expect "check_targets on fanout_30.odb" '^register fanout .*FAIL$' "$work/check_targets.log" $?
+
+# chain 3 broken in the middle
+python3 "$project/scripts/scan_shift.py" --netlist-only "$database" --work "$work/scan" > "$work/netlist.log" 2>&1
+python3 "$project/tests/cases/break_scan_chain.py" "$work/scan/netlist.v" "$chains" "$work/broken_chain.v" \
+  > "$work/break_case.log" 2>&1
+python3 "$project/scripts/scan_shift.py" "$work/broken_chain.v" --chains "$chains" --work "$work/scan" \
+  > "$work/scan_shift.log" 2>&1
+expect "scan_shift on broken_chain.v" '^FAIL chain 3:' "$work/scan_shift.log" $?
+
+# RTL faults of reset
+for fault in walk_row stall_gate; do
+  python3 "$project/tests/cases/reset_faults.py" $fault "$sources" "$work/$fault" > "$work/${fault}_case.log" 2>&1
+  RESET_XCHECK_WORK=$work/${fault}_run "$project/scripts/reset_xcheck.sh" "$work/$fault" > "$work/reset_$fault.log" 2>&1
+  expect "reset_xcheck on $fault" '^FAIL (fetch_req_ready|fetch_hist_ready|res_ready|pred_valid|pred_hit|apb_pready|apb_pslverr|clock gates): ' \
+    "$work/reset_$fault.log" $?
+done
+
+echo "$((4 - failures)) passed, $failures failed"
+[ "$failures" -eq 0 ]
