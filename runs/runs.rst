@@ -50,3 +50,14 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - 33,449
      - 5,502
      - p01-p02-first-placement.rst
+   * - p03
+     - 8 tables, RTL of the stage rebalance
+     - global and detailed placement
+     - +18.4
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 35,819
+     - not read
+     - p03-place-eight-tables.rst
