@@ -19,67 +19,67 @@ Plan review
      - Wrong-path reports overwrite history slots that a live checkpoint still needs, so a fold stays wrong for good after the restore.
      - Serious
      - The path and call histories are 16-entry registers copied whole into each checkpoint. The direction buffer keeps 384 slots of slack (640-bit longest history), and ``fetch_hist_ready`` falls once a live checkpoint has counted 256 reports.
-     - ``wrongpath``
+     - ``wrongpath``: passes
    * - R2
      - A checkpoint taken when a request left S1 erased older branches' outcomes, and reports around a restore had no defined fate.
      - Serious
      - Checkpoints are written by the block's own report (``fetch_hist_ckpt``, ``fetch_hist_tag``). The restore in U2 undoes that report and all later ones, and ``fetch_hist_ready`` is low in U1 and U2.
-     - ``mispredict``
+     - ``mispredict``: passes
    * - R3
      - A record that the back end never resolves blocks a tag for good, and a flush let stale resolves write the tables.
      - Serious
      - ``res_kill`` frees a record and all younger ones. Records and requests in flight at a flush are marked and write nothing.
-     - ``mispredict``, ``flush``
+     - ``mispredict``, ``flush``: pass
    * - R4
      - Eight tags and a six-cycle loop cap the rate below one prediction per cycle.
      - Serious
      - Latency fixed at five cycles, and the tag is free at the edge that accepts its resolve. The rate holds for a resolve delay of up to 2 cycles.
-     - ``workload`` (100%), ``slow_backend`` (8/9 at d = 3)
+     - ``workload``: 100% predictions and updates. ``slow_backend``: 8/9 at d = 3, as predicted
    * - R5
      - A stalled pipeline missed a reset or a squash, so squashed requests came out.
      - Serious
      - Stage clock gates are enabled by not-stall, or reset, or squash.
-     - ``stall``, four-state reset run
+     - ``stall``: passes. Four-state reset run (scripts/reset_xcheck.sh, ``fetch_stall`` at X): passes
    * - R6
      - A flush crossing as a toggle restarted a walk after a reset of either domain alone.
      - Serious
      - CTRL and the commands cross as one held word with a four-phase handshake. The core reloads the word after its own reset and ignores commands while the reload is pending.
-     - ``resets``
+     - ``resets``: passes
    * - R7
      - A transfer was accepted at the edge where a synchronous reset takes hold.
      - Serious
      - Every ready output is gated by its domain's synchronized reset, which asserts asynchronously.
-     - ``resets``
+     - ``resets``: passes
    * - R8
      - S2, S3 and S4 as first drawn had slacks about 300 ps apart.
      - Serious
      - S2 ends with partial compares and parity terms, S3 forms the hit and the longest match, S4 the three-way choice.
-     - Stage-balance figure of each placed run (runs/)
+     - Run p03: S2 561.5, S3 642.6, S4 579.4 ps, spread 81.1 ps at placement (estimate). Not yet measured after routing
    * - R9
      - A grid without M7 straps dropped about 9% against 3%.
      - Serious
      - Sparse M7 straps join M6 to M8, with widened cut pitches.
-     - Sign-off ir check on the first routed run
+     - Sign-off ir check: not run yet (no routed database)
    * - R10
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported
      - Not changed: the limit is a ceiling. The table count steers the size, and each run reports placed cells against 48,000.
-     - Cell count of the first synthesis and each placed run (runs/)
+     - Runs s01 and p03: 36,309 synthesized and 35,819 placed cells at eight tables
    * - R11
      - At eight tagged tables the macro row is wider than the core.
      - Minor
      - The floorplan script computes the gaps and fails when the row does not fit.
-     - Floorplan check in CI
+     - Floorplan check of run p03: ten macros fit with 6.56 um gaps
    * - R12
      - After the walk every row has tag 0, so a tag hash of 0 hit with target 0.
      - Minor
      - Tag 0 marks an empty row, and a computed 0 becomes 1.
-     - ``parity``
+     - ``parity``: passes
    * - R13
      - A hot branch collided every update write with its own read.
      - Minor
      - A row is written only when it changes.
-     - ``hotloop``
+     - ``hotloop``: passes
    * - R14
      - CTRL bits crossing one by one took effect a cycle apart.
      - Minor
