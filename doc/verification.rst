@@ -96,16 +96,16 @@ The runs are listed in design.json in this order. Together they take about 2 s i
      - The same traffic with every resolve three cycles after its delivery. The rates over a window of 1,350 cycles must be exactly 8/9.
      - R4
    * - ``resets``
-     - Core reset alone in mid-traffic, asserted inside a cycle with a request, a report and a resolve offered, and traffic offered from the first cycle after it. Core reset during a flush handshake (no second walk). APB reset alone with a CTRL write waiting, a read in the first cycle after it, and no walk after it. APB reset after a flush and after CTRL writes. A flush written during a core reset and an injection written during the reload (both dropped). CTRL writes back to back while the reload is due. Both resets together. CTRL is checked through STATUS, reads of CTRL and the predictions.
+     - Core reset alone in mid-traffic, asserted inside a cycle with a request, a report and a resolve offered, and traffic offered from the first cycle after it. Core reset during a flush handshake (no second walk). APB reset alone with a CTRL write waiting, a read in the first cycle after it, and no walk after it. APB reset after a flush and after CTRL writes. A flush written during a core reset and an injection written during the reload (both dropped). CTRL writes back to back while the reload is due. Both resets together. The APB reset held for 200 cycles after the core reset ends, so that the reload ends after the walk and ``fetch_req_ready`` and ``res_ready`` rise in the cycle after the core loads the word. CTRL is checked through STATUS, reads of CTRL and the predictions.
      - R6, R7, R14
    * - ``stall``
      - Random stalls, long and short stalls, stalls held across U0 to U2 of mispredicts, a stall with a core reset.
      - R5
    * - ``mispredict``
-     - Back-to-back requests with a mispredict of the younger one. Reports and requests offered in U0, U1, U2 and U3 of a mispredict. Kills of the oldest record and of records of ages 1, 3, 5 and 7. Eight records never resolved until a kill of the oldest, and eight kills in a row. Younger resolves, mispredicts and kills in U1 and U2 of a mispredict (cancelled). A resolve of a free tag. A kill and a mispredict of a tag whose report never came. A tag reported twice before its mispredict. A conditional branch reported not taken, with a call and a tagged indirect branch on the wrong path, then mispredicted. Random mispredicts and kills with random delays.
+     - Back-to-back requests with a mispredict of the younger one. Reports and requests offered in U0, U1, U2 and U3 of a mispredict. Kills of the oldest record and of records of ages 1, 3, 5 and 7. Eight records never resolved until a kill of the oldest, and eight kills in a row. Younger resolves, mispredicts and kills in U1 and U2 of a mispredict (cancelled). A resolve of a free tag. A kill and a mispredict of a tag whose report never came. A tag reported twice before its mispredict. A conditional branch reported not taken, with a call and a tagged indirect branch on the wrong path, then mispredicted. A kill of the youngest of eight records (tag 7) with only path tables enabled, after which the refetched branch must be predicted right from the 16-deep path history restored from its checkpoint. Random mispredicts and kills with random delays.
      - R2, R3, C1, C3, C4
    * - ``wrongpath``
-     - Wrong paths of 40 to 300 reports of taken branches, calls and returns before the mispredict, reaching the report limit of 256, followed by predictions that depend on the restored history. A branch whose target only the 640-bit direction history can tell, with wrong paths of up to 200 cycles inside its loop. The report limit reached on the correct path and ended by a resolve. Calls and returns 20 deep. 32 call and return pairs under one outer call, with a branch after them that depends on the frame below.
+     - Wrong paths of 40 to 300 reports of taken branches, calls and returns before the mispredict, reaching the report limit of 256, followed by predictions that depend on the restored history. A branch whose target only the 640-bit direction history can tell, with wrong paths of up to 200 cycles inside its loop. The report limit reached on the correct path and ended by a resolve, then reached once by the checkpoint of each of the eight tags. Calls and returns 20 deep. 32 call and return pairs under one outer call, with a branch after them that depends on the frame below.
      - R1, C2
    * - ``flush``
      - A flush with eight records in flight, resolved after the walk with no table write. Flushes under full traffic, back-to-back flushes and a flush during a walk. CTRL changes and per-kind disables in mid-traffic.
@@ -124,3 +124,21 @@ The runs are listed in design.json in this order. Together they take about 2 s i
      -
 
 The review cases R8 to R11 concern timing, power and the floorplan and are covered outside the testbench.
+
+Coverage and mutants
+--------------------
+
+The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync``. It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
+
+Two mutants of the default draw survive. The first changes no port behaviour under any inputs, and the second is not reached by the traces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - One bit of the raw tag hash of a tagged table inverted (``g_table[7].u_hash``)
+     - The row's write takes its tag from the record, which holds the same inverted hash, so the table keeps a consistent re-encoding of its tags. The only place where the encoding could show is ``nz``, which merges raw tags 0 and 1. The parity of a table's index always equals the parity of its raw tag, because both folds of one history have the parity of the same symbols and ``f7(w)`` and ``f13(w)`` both have the parity of ``w``. Raw tags 0 and 1 therefore never meet in one row, and neither do their inverted pair.
+   * - ``trained`` stuck at 1 in the confidence update of the 160-bit global table (``g_row[1]``)
+     - It writes the confidence of that table's row whenever a resolve leaves it changed, training or not, and shows only when a later wrong prediction of that row replaces or keeps its target differently. A scenario needs an entry that sits in that table alone and is then mispredicted at a confidence the mutant changed.

@@ -142,3 +142,10 @@ reason = "register bits that no register defines read as 0"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch (DLLx1) where a scan chain passes from the clk tree to the pclk tree"
+
+# coverage
+
+[[coverage.exclude]]
+module = "itp_reset_sync"
+text = ["scan_mode ? raw_reset_n"]
+reason = "scan_mode is held at 0 in the func mode, so no functional run takes the bypass arm. It is used only in the shift mode, where the tester holds both resets static and the reset pins drive the flops directly."

@@ -1086,6 +1086,20 @@ def case_resets():
     apb.read(STATUS)
     engine.wait_walk()
     engine.run(200)
+
+    # apb reset held past the end of the walk
+    engine.core_reset(0, 300)
+    engine.apb_reset(0, 800)
+    engine.run(10)
+    engine.core_reset(1, 500)
+    engine.run(200)
+    engine.goal(not engine.model.clk_outputs()["fetch_req_ready"] and engine.model.clk_outputs()["fetch_hist_ready"],
+                "requests wait for the reload while the apb reset is held")
+    engine.apb_reset(1, 300)
+    apb.read(CTRL)
+    engine.wait_walk()
+    engine.run(200)
+    engine.goal(engine.model.ctrl_core == 0x1, "core copy of CTRL reloaded after the apb reset")
     return engine
 
 
@@ -1271,6 +1285,48 @@ def case_mispredict():
                          not frontend.wrong_mode, 300, "conditional mispredict")
         engine.run(100)
 
+    # kill of the youngest of eight records, after which only the 16-deep path history
+    # tells the refetched branch's target
+    frontend.drain()
+    apb = engine.apb
+    apb.wait(apb.write(CTRL, 0xB))
+    switch = rng.getrandbits(46)
+    while True:
+        switch_targets = [rng.getrandbits(46) for _ in range(2)]
+        if f7(switch_targets[0]) ^ f7(switch_targets[1]) not in (0, 2):
+            break
+    steps = [direct(rng.getrandbits(46), rng.getrandbits(46), tagged=False) for _ in range(15)]
+    filler = [Block(rng.getrandbits(46) << 2, 0, 0, tagged=False, kind="seq") for _ in range(8)]
+    branch = rng.getrandbits(46)
+    branch_targets = [rng.getrandbits(46) for _ in range(2)]
+
+    def deep_path(rng_, iteration):
+        bit = iteration & 1
+        blocks = [direct(switch, switch_targets[bit], tagged=False)]
+        blocks.extend(Block(b.pc, 1, b.target, tagged=False, kind="djump") for b in steps)
+        blocks.extend(Block(b.pc, 0, b.target, tagged=False, kind="seq") for b in filler)
+        blocks.append(ijump(branch, branch_targets[bit]))
+        return blocks
+    frontend.program = PatternProgram(rng, deep_path)
+    frontend.position = 0
+    engine.run(1500)
+    for _ in range(4):
+        frontend.resolves_on = False
+        engine.run_until(lambda: len(frontend.live) >= 8, 300, "eight records live")
+        victim = [fetch for fetch in frontend.live if fetch.tag == 7][0]
+        engine.run_until(lambda: victim.reported is not None, 100, "youngest record reported")
+        engine.cycle(res_valid=1, res_pc=victim.block.pc, res_target=victim.block.target,
+                     res_mispredict=0, res_kill=1, res_train=1, res_tag=victim.tag)
+        frontend.resolves_on = True
+        begin = len(frontend.delivered)
+        engine.run(40 + rng.randrange(30))
+        again = [(hit, target == fetch.block.target) for _, hit, target, fetch in frontend.delivered[begin:]
+                 if fetch.block is victim.block]
+        engine.goal(again and again[0] == (1, True), "the refetched branch is predicted from the restored path")
+        engine.note(f"refetched branch after the kill: {again[:1]}, target {victim.block.target:#x}")
+    frontend.drain()
+    apb.wait(apb.write(CTRL, 0x1))
+
     # random mispredicts and kills
     frontend.program = program
     frontend.position = len(program.blocks)
@@ -1361,6 +1417,26 @@ def case_wrongpath():
     for fields in ({"delay": 300}, {"delay": 280, "repeat_report": True}, {"delay": 400}):
         frontend.plan(**fields)
         engine.run(420)
+
+    # the report limit held by the checkpoint of each tag in turn
+    heads = [ijump(rng.getrandbits(46), rng.getrandbits(46)) for _ in range(8)]
+    frontend.program = ListProgram(tail)
+    frontend.position = 0
+    engine.run(60)
+    for tag in range(8):
+        frontend.program = ListProgram(heads[:tag + 1] + tail * 8)
+        frontend.position = 0
+        frontend.drain()
+        for _ in range(tag):
+            frontend.plan(delay=10)
+        frontend.plan(delay=300)
+        begin = engine.clk_edges
+        engine.run(420)
+        held = [owner for edge, owner in frontend.resolved if edge > begin and owner.delay == 300]
+        limited = [edge for edge, before, sampled in engine.log[-420:]
+                   if sampled["fetch_hist_valid"] and not before["fetch_hist_ready"]]
+        engine.goal(len(held) == 1 and held[0].tag == tag and limited,
+                    f"report limit reached by the checkpoint of tag {tag}")
 
     # calls 20 deep
     frontend.wrong_path = WrongPath(rng, tagged=0.3)
