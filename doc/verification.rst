@@ -114,7 +114,7 @@ The runs are listed in design.json in this order. Together they take about 2 s i
      - A request whose raw tag hash is 0, right after reset (miss, no parity error), then trained. Error injection on new branches, with the count read from STATUS. An injection armed before a flush, which the walk must not use. A bad base row read until the count saturates at 255. A hot branch whose target alternates, so that replacements and counter updates of one row follow each other, with no parity error.
      - R12, C6
    * - ``hotloop``
-     - One branch every cycle until its counters saturate and every prediction hits. Two busy branches in one chooser row whose global history is right and path history wrong, the younger one seven cycles behind the older so that its chooser read meets the older one's write. Both preferences must train to global.
+     - One branch every cycle until its counters saturate and every prediction hits. Two busy branches in one chooser row whose global history is right and path history wrong, the younger one seven cycles behind the older so that its chooser read meets the older one's write. Both preferences must train to global. After a flush, with the path and call tables off and every direction bit taken, two branches that share every row (equal ``f7``, different ``f13``) are fetched one at a time. The first is trained in the 160-bit table to confidence 3 and then moves to the 640-bit table, which leaves its 160-bit entry at confidence 2 with a useful count of 2. The second misses into the 24-bit table and decays the useful counts of both longer rows until the 160-bit row is taken. Its new entry must start at confidence 0, so its next wrong target replaces it and is then predicted.
      - R13, C5
    * - ``apb``
      - Every register read and written, unmapped offsets and a write to STATUS (``apb_pslverr``), back-to-back command writes that wait for the handshake, STATUS.BUSY read during the reset walk and a flush walk, and accesses with idle cycles between them.
@@ -130,7 +130,28 @@ Coverage and mutants
 
 The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync``. It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
 
-Two mutants of the default draw survive. The first changes no port behaviour under any inputs, and the second is not reached by the traces.
+The default draw gives the results below. Mutants that a proof shows to change no output, and those set aside by rule because they change only a macro's idle pins or the scan mode, are redrawn and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Counted
+     - Caught
+     - Survived
+     - Redrawn
+   * - all modules
+     - 30
+     - 29
+     - 1
+     - 2 (one proved, one set aside)
+   * - control logic
+     - 20
+     - 20
+     - 0
+     - 1 (proved)
+
+The survivor changes no port behaviour under any inputs.
 
 .. list-table::
    :header-rows: 1
@@ -140,5 +161,5 @@ Two mutants of the default draw survive. The first changes no port behaviour und
      - Reason
    * - One bit of the raw tag hash of a tagged table inverted (``g_table[7].u_hash``)
      - The row's write takes its tag from the record, which holds the same inverted hash, so the table keeps a consistent re-encoding of its tags. The only place where the encoding could show is ``nz``, which merges raw tags 0 and 1. The parity of a table's index always equals the parity of its raw tag, because both folds of one history have the parity of the same symbols and ``f7(w)`` and ``f13(w)`` both have the parity of ``w``. Raw tags 0 and 1 therefore never meet in one row, and neither do their inverted pair.
-   * - ``trained`` stuck at 1 in the confidence update of the 160-bit global table (``g_row[1]``)
-     - It writes the confidence of that table's row whenever a resolve leaves it changed, training or not, and shows only when a later wrong prediction of that row replaces or keeps its target differently. A scenario needs an entry that sits in that table alone and is then mispredicted at a confidence the mutant changed.
+
+The confidence select of the 160-bit global table (``g_row[1]``, the ``trained`` condition of ``row_confidence``) stuck at 1 is caught by ``hotloop``. It leaves the write mask alone and changes only the confidence that a new entry writes over a row read at a nonzero confidence. That entry starts at the old confidence stepped by one instead of 0. When this leaves it above 0, its first wrong target lowers the confidence and keeps the old target where it should replace it. The run builds exactly this case and fails on the next prediction of the branch.

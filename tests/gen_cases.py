@@ -920,6 +920,22 @@ def outputs_at(engine, edge):
     return None
 
 
+def fetch_once(engine, frontend, block):
+    frontend.program = ListProgram([block])
+    frontend.position = 0
+    frontend.offered = None
+    count = len(frontend.delivered)
+    frontend.requests_on = True
+    engine.run_until(lambda: frontend.accepted, 50, "single request accepted")
+
+    # the next copy is already driven, so withdraw it before the edge
+    frontend.requests_on = False
+    frontend.offered = None
+    frontend.drive()
+    engine.run_until(lambda: len(frontend.delivered) > count, 50, "single prediction")
+    return frontend.delivered[count]
+
+
 # runs
 
 def case_workload():
@@ -1678,6 +1694,77 @@ def case_hotloop():
     entries = [chooser_entry(engine.model, words[14]), chooser_entry(engine.model, words[15])]
     engine.note(f"chooser entries {[hex(e) for e in entries]}")
     engine.goal(all(e & 3 > (e >> 2) & 3 for e in entries), "global preference trained over path")
+
+    # allocation over a used row of the 160-bit table. two branches share every
+    # row (same f7, other f13) under an all-taken direction history
+    apb = engine.apb
+    frontend.drain()
+    engine.flush()
+    apb.wait(apb.write(CTRL, 0xD))
+    engine.run_until(lambda: engine.model.ctrl_core == 0xD, 100, "path and call tables off")
+    frontend.program = ListProgram([cond(rng.getrandbits(46), 1)])
+    frontend.position = 0
+    frontend.offered = None
+    engine.run(700)
+    frontend.drain()
+    frontend.requests_on = False
+
+    owner = rng.getrandbits(46)
+    while True:
+        sharer = rng.getrandbits(46)
+        if f7(sharer) == f7(owner) and f13(sharer) != f13(owner):
+            break
+    owner_targets = [rng.getrandbits(46) for _ in range(2)]
+    sharer_targets = [rng.getrandbits(46) for _ in range(5)]
+
+    def single(word, target):
+        _, hit, predicted, fetch = fetch_once(engine, frontend, ijump(word, target))
+        frontend.drain()
+        engine.run(4)
+        return hit, predicted, engine.model.records[fetch.tag].prediction.match
+
+    # the first miss must take the second zero-useful candidate, so the
+    # lfsr is stepped by misses of other branches until its bit 0 is 1
+    while not engine.model.lfsr & 1:
+        while True:
+            other = rng.getrandbits(46)
+            if f7(other) != f7(owner):
+                break
+        single(other, rng.getrandbits(46))
+
+    # owner entry in the 160-bit table, trained to confidence 3
+    single(owner, owner_targets[0])
+    for _ in range(3):
+        _, _, match = single(owner, owner_targets[0])
+    engine.goal(match.providers[0] == 1 and match.confidences[1] == 2,
+                f"owner trained in the 160-bit table ({match.providers}, {match.confidences[:3]})")
+
+    # a wrong target moves it to the 640-bit table and leaves confidence 2
+    single(owner, owner_targets[1])
+    for _ in range(3):
+        _, _, match = single(owner, owner_targets[1])
+    engine.goal(match.providers[0] == 2 and match.confidences[1] == 2 and match.usefuls[1] == 2,
+                f"owner served by the 640-bit table ({match.providers}, {match.usefuls[:3]})")
+
+    # sharer misses into the 24-bit table, then decays the useful counts
+    # of both longer rows until the 160-bit row is taken at confidence 2
+    for target in sharer_targets[:4]:
+        _, _, match = single(sharer, target)
+    engine.goal(match.providers[0] == 0 and not match.hits[1] and match.confidences[1] == 2
+                and match.usefuls[1] == 0 and match.usefuls[2] == 1,
+                f"used row taken by the sharer ({match.hits[:3]}, {match.confidences[:3]}, {match.usefuls[:3]})")
+
+    # the new entry starts at confidence 0, so a wrong target replaces it
+    _, _, match = single(sharer, sharer_targets[4])
+    engine.goal(match.providers[0] == 1 and match.confidences[1] == 0 and match.usefuls[2] == 1,
+                f"sharer served by the 160-bit table at confidence 0 ({match.confidences[:3]})")
+    hit, predicted, match = single(sharer, sharer_targets[4])
+    engine.goal(hit and predicted == sharer_targets[4] and match.providers[0] == 1,
+                f"the replaced target is predicted ({predicted:#x})")
+
+    frontend.requests_on = True
+    apb.wait(apb.write(CTRL, 0x1))
+    engine.run(40)
     return engine
 
 
