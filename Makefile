@@ -22,9 +22,14 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_FILES) \
 PLACE_INPUTS := $(STAMPS)/floorplan $(FLOW_FILES) $(wildcard flow/scripts/scan_stitch.tcl) \
 	flow/scripts/connect_supply.tcl flow/scripts/report_place.tcl flow/scripts/layout_image.py \
 	scripts/check_place_reports.py scripts/check_floorplan.tcl
-CTS_INPUTS := $(STAMPS)/place $(FLOW_FILES)
-ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES)
-GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) flow/scripts/layer_rc.tcl
+BACKEND_FILES := flow/backend.mk flow/scripts/clock_report.tcl
+CTS_INPUTS := $(STAMPS)/place $(FLOW_FILES) $(BACKEND_FILES) \
+	flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES) $(BACKEND_FILES) \
+	flow/scripts/global_route_setup.tcl flow/scripts/global_route_check.tcl flow/scripts/congestion_image.tcl
+GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
+	flow/scripts/layer_rc.tcl flow/scripts/final_timing.tcl
+ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl
 
 # A stage runs again only when the hash of its inputs' contents differs
 # from its stamp. File dates play no part, so a fresh checkout over an
@@ -43,8 +48,8 @@ define stage
 endef
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route gds signoff ci clean-flow
-all: gds
+.PHONY: all synth floorplan place cts route gds eco signoff ci clean-flow
+all: eco
 
 synth:
 	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk)
@@ -64,15 +69,25 @@ route: cts
 gds: route
 	$(call stage,gds,$(GDS_INPUTS))
 
-signoff: gds
-	signoff run signoff/jubbah_itp.toml
+eco: gds
+	$(call stage,eco,$(ECO_INPUTS))
+
+# The sign-off command and the project's own checks both run, and the
+# target fails if either does.
+signoff: eco views
+	status=0; \
+	signoff run signoff/jubbah_itp.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 ci: place
-	signoff run signoff/jubbah_itp.toml --only lock,design,bench
-	signoff run signoff/jubbah_itp.toml --early $(RESULTS)/3_place.odb
+	python3 -m unittest discover -s model -p 'test_*.py'
+	signoff run signoff/jubbah_itp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
+	scripts/reset_xcheck.sh
 
 # stage recipes, run unconditionally
-.PHONY: do-synth do-floorplan do-place do-cts do-route do-gds
+.PHONY: do-synth do-floorplan do-place do-cts do-route do-gds do-eco
 do-synth:
 	rm -f $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(SYNTH_NETLIST)
@@ -108,7 +123,47 @@ do-route:
 	$(ORFS) do-route
 
 do-gds:
+	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# The ECO reads the final database and its parasitics and writes a database
+# ready for the final report of its own variant, which then streams the GDS.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco
+do-eco:
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco $(FLOW_WORK)/reports/asap7/jubbah_itp/eco
+	mkdir -p $(ECO_RESULTS)
+	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(RESULTS)/6_final.sdc ECO_RESULTS=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# own checks of the targets that signoff does not measure, on the newest
+# database unless CHECK_DB names one
+CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_final.spef))
+.PHONY: checks checks-selftest
+checks:
+	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
+	status=0; \
+	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
+	python3 scripts/scan_shift.py $(CHECK_DB) || status=1; \
+	scripts/reset_xcheck.sh || status=1; \
+	exit $$status
+
+checks-selftest:
+	@test -n "$(CHECK_DB)" || { echo "FAIL checks-selftest: no flow database in $(RESULTS)"; exit 1; }
+	scripts/checks_selftest.sh $(CHECK_DB)
+
+# hand-off views: GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC
+VIEWS_DIR := $(CURDIR)/build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_FROM = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef \
+	VIEWS_SDC=$(CURDIR)/flow/constraints/func.sdc VIEWS_GDS=$(RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
+.PHONY: views
+views: gds
+	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
+	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
+	ls -l $(VIEWS_DIR)

@@ -64,3 +64,6 @@ endif
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/backend.mk

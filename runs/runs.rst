@@ -61,3 +61,14 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - 35,819
      - not read
      - p03-place-eight-tables.rst
+   * - c01
+     - 8 tables, RTL of 23:59
+     - global route (detailed route under way)
+     - +10.0
+     - 0.0
+     - +4.5 (FF)
+     - 0
+     - not read
+     - 48,443 with taps
+     - 7,065 with taps
+     - c01-clock-tree-and-route.rst

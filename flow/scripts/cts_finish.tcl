@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] clock_report.tcl]
+set block [ord::get_db_block]
+set fanout_limit 24
+
+proc drives_sinks {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# leaf nets of a tree, down through its buffers and not through clock gates
+proc clock_leaves {net} {
+  # The dummy loads that balance the tree are buffers with no output net.
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[clock_leaves [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {[drives_sinks $net]} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each macro gets a buffer of its own, fed from the register tree
+# MACRO_CLOCK_LEVELS buffers above the leaf nearest to its clock pins. The
+# macros are then clocked about one buffer ahead of their registers, which
+# the address paths can afford and which saves hold buffers on their inputs.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
+set macro_pins [dict create]
+foreach {iterm root} $::macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] [list $iterm $root]
+}
+set index 0
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 302 "the tree of [$root getName] has no leaf for [$macro getName]"
+  }
+  set feed [[[$best getInst] findITerm A] getNet]
+  for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[load_count $feed] >= $fanout_limit} {
+    set feed [[[$best getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block [[$best getInst] getMaster] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  set box [$macro getBBox]
+  set buffer_x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $halo : [$box xMax] + $halo}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 303 "[$macro getName] clocked by [$buffer getName] from [$feed getName]"
+  incr index
+}
+
+# constraints again, port budgets now from the built tree
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+estimate_parasitics -placement
+report_clock_trees $::env(REPORTS_DIR)/4_cts_clock_tree_unrepaired.rpt
+report_slack_summary $::env(REPORTS_DIR)/4_cts_slack_unrepaired.rpt
+
+# setup and hold repair at both corners
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(REPAIR_HOLD_MARGIN)
+repair_timing_helper -setup
+# Hold repair may stop at its buffer limit (RSZ-0060) with misses left. Those
+# are reported with the rest and taken up by the ECO after routing.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
+  utl::warn FLW 305 "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# The trunks get twice the width and spacing. Leaves keep the default rule,
+# since several hundred of them would take too many tracks.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [sta::find_all_clk_nets] {
+  if {[llength [$net getBTerms]] || [drives_sinks $net]} {
+    continue
+  }
+  $net setNonDefaultRule $trunk_rule
+  incr trunks
+}
+utl::info FLW 304 "$trunks clock trunk nets on the clock_trunk rule"
+
+report_clock_trees $::env(REPORTS_DIR)/4_cts_clock_tree.rpt
+report_slack_summary $::env(REPORTS_DIR)/4_cts_slack.rpt

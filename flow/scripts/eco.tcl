@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] clock_report.tcl]
+source /opt/signoff/sdc.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+set output $::env(ECO_RESULTS)
+
+proc misses {} {
+  set found [dict create \
+    setup [expr {1e12 * [sta::worst_slack_cmd max]}] \
+    hold [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  return $found
+}
+
+proc write_results {output} {
+  write_db $output/6_1_fill.odb
+  write_sdc -no_timestamp $output/6_1_fill.sdc
+  file copy -force $output/6_1_fill.sdc $output/6_final.sdc
+}
+
+# what the extracted routes still miss
+report_slack_summary $output/eco_slack_before.rpt
+set before [misses]
+utl::info FLW 501 "before the ECO: $before"
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+  && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
+  && [dict get $before fanout] == 0}]
+if {$clean} {
+  utl::info FLW 502 "nothing to repair, the database is passed on unchanged"
+  write_results $output
+  exit
+}
+
+# cells as they are, so that only new and resized ones move
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+source [file join [file dirname [info script]] global_route_setup.tcl]
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+
+# legalize the changed cells alone
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 503 "[llength $changed] new or resized cells"
+
+# Every net on a changed cell loses its wires and is routed again. The
+# incremental global route finds them by the missing wires.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 504 "[dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $output/eco_congestion.rpt
+
+detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 505 "nets are left unrouted after the ECO"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing on estimates for the rerouted nets, until the final report extracts
+estimate_parasitics -global_routing
+report_slack_summary $output/eco_slack_after.rpt
+utl::info FLW 506 "after the ECO, estimated: [misses]"
+write_results $output
