@@ -31,6 +31,8 @@ Scan enable and antennas
 Global route
 ------------
 
+.. image:: img/c01-grt-congestion.png
+
 No layer overflowed with an adjustment of 0.25 on M2 to M7. The busiest layers are M2 (37.8%) and M3 (33.3%), and the heat map is warmest north and south of the middle macros, where the history and update logic sit. Setup on the global routes was +10.0 ps at SS and hold +4.5 ps at FF.
 
 .. list-table:: Clock tree before and after (the first two columns on the six-table p02 netlist)
@@ -63,3 +65,5 @@ Open after this run
 -------------------
 
 On the global routes the latest resolve port register (``u_update.u0_target[28]``) arrives 62.4 ps after the mean at SS, over the 58.8 ps that sign-off allows, so the ungated branch must be brought earlier (one of the delay buffers that balance it against the clock gates is a candidate). Detailed routing was still running when this was written: the DRC count, the extracted timing, the GDS, the ECO stage (not yet run on a routed database) and sign-off are not read here.
+
+The detailed route of this run did not end within the session: its first pass reached 80% with 13,511 violations after about 40 minutes, with a CI check running beside it, and it was stopped with the session. The next run starts from the database of the clock tree stage, whose inputs have not changed.
