@@ -72,3 +72,14 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - 48,443 with taps
      - 7,065 with taps
      - c01-clock-tree-and-route.rst
+   * - p04
+     - 8 tables, commit 330f4d5 (CI check from a clean clone)
+     - global and detailed placement
+     - +20.9
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 34,137
+     - not read
+     - p04-place-clean-clone.rst
