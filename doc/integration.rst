@@ -1,7 +1,7 @@
 jubbah-itp integration notes
 ============================
 
-``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip holds 96 copies, one for each core. The block contains ten 128 x 64 register-file macros (``fakeregfile_128x64``) and about 36,000 standard cells at synthesis. Its die is 187.92 x 93.96 um with the long edges north and south, as derived in the implementation plan (doc/plan.rst, Floorplan). The outline is fixed at RTL freeze, which has not happened yet, and until then it can change with each synthesis.
+``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip holds 96 copies, one for each core. The block contains ten 128 x 64 register-file macros (``fakeregfile_128x64``) and about 36,000 standard cells at synthesis. Its die is 185.76 x 92.88 um in the current run (p04) with the long edges north and south, as derived in the implementation plan (doc/plan.rst, Floorplan). The outline is fixed at RTL freeze, which has not happened yet, and until then it can change with each synthesis.
 
 Views
 -----

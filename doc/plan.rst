@@ -287,7 +287,7 @@ The block is a rectangle of aspect 2:1 with its long edges facing north and sout
 
 Because the height is rounded up, the estimate lands below 56%. The 3,300 tap cells (96.2 um2) then add 0.6 points, and the floorplan of p03 measures 56.22%, inside the one point that the floorplan check allows. Utilization is judged on the floorplan only, because placement adds buffers and repair cells.
 
-The outline is fixed at RTL freeze, which has not happened yet. Until then it is derived again from every synthesis.
+The outline is fixed at RTL freeze, which has not happened yet. Until then it is derived again from every synthesis. The current netlist (runs c01 and p04, 34,226 cells) gives a core of 177.12 x 88.56 um and a die of 185.76 x 92.88 um, with gaps of 5.84 um between the macro groups.
 
 Macro band
 ~~~~~~~~~~
