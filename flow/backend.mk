@@ -8,6 +8,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
 export MACRO_CLOCK_LEVELS = 2
+# A leaf whose port registers arrive more than this after the mean clock
+# arrival at SS is fed one buffer higher up (ps; sign-off allows 58.8).
+export PORT_ADVANCE_PS = 35
 
 # The floorplan's repair also reads SETUP_SLACK_MARGIN, so the margins of the
 # later repairs go under names of their own and the hooks pass them on (ps).

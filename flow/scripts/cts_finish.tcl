@@ -103,6 +103,60 @@ dict for {macro entries} $macro_pins {
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 estimate_parasitics -placement
+
+# Registers on port paths must lie within 5% of the period of the mean clock
+# arrival at every corner. A leaf that holds a port register later than
+# PORT_ADVANCE_PS after the mean at the slow corner is fed from one buffer
+# higher up the tree, which leaves room for the routed clock wires.
+proc advance_port_leaves {limit_ps} {
+  set at_ports [port_register_pins]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set moved {}
+  dict for {pin corners} $pins {
+    if {![dict exists $at_ports [get_full_name $pin]]} {
+      continue
+    }
+    set late [expr {1e12 * ([dict get $corners slow] - $mean)}]
+    if {$late <= $limit_ps} {
+      continue
+    }
+    set leaf [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 307 "[get_full_name $pin] is [format %.1f $late] ps late and its leaf has no buffer to move"
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[lsearch -exact $moved [$buffer getName]] >= 0} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]
+        || [load_count $parent] < 2} {
+      utl::warn FLW 308 "[get_full_name $pin] is [format %.1f $late] ps late and its leaf cannot move up"
+      continue
+    }
+    set feed [[[$parent_driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    lappend moved [$buffer getName]
+    utl::info FLW 309 "leaf [$leaf getName] ([format %.1f $late] ps late at [get_full_name $pin]) fed from [$feed getName]"
+  }
+  return [llength $moved]
+}
+set moved [advance_port_leaves $::env(PORT_ADVANCE_PS)]
+utl::info FLW 310 "$moved leaves with port registers moved up the tree"
+
+# scan chains in clock-tree order, then the constraints again for the moved
+# leaves
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source $::env(CTS_SDC_FILE)
+estimate_parasitics -placement
+# the chain ends may now lie far from their port buffers
+repair_design
+estimate_parasitics -placement
 report_clock_trees $::env(REPORTS_DIR)/4_cts_clock_tree_unrepaired.rpt
 report_slack_summary $::env(REPORTS_DIR)/4_cts_slack_unrepaired.rpt
 
