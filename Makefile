@@ -32,11 +32,12 @@ GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
 ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl
 
 # A stage runs again only when the hash of its inputs' contents differs
-# from its stamp. File dates play no part, so a fresh checkout over an
-# existing build redoes nothing.
+# from its stamp. File dates play no part, and the names enter the hash
+# relative to the checkout, so a fresh checkout over an existing build, or
+# the build folder moved to another checkout, redoes nothing.
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	@hash=$$(sha256sum $(patsubst $(CURDIR)/%,%,$(2)) | sha256sum | cut -c1-64) || exit 1; \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -94,10 +95,9 @@ do-synth:
 
 do-floorplan:
 	test -s $(SYNTH_NETLIST)
-	rm -f $(FLOW_WORK)/core_area.mk
 	$(ORFS) clean_synth clean_floorplan
 	$(ORFS) do-yosys do-1_synth
-	$(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size) CORE_AREA_FILE=$(FLOW_WORK)/core_area.mk
+	$(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size)
 	$(ORFS) do-2_1_floorplan
 	$(call ORFS_RUN,flow/scripts/write_sdc.tcl,2_1_write_sdc) \
 		SDC_ODB=$(RESULTS)/2_1_floorplan.odb SDC_OUT=$(RESULTS)/2_1_floorplan.sdc
@@ -129,6 +129,8 @@ do-gds:
 
 # The ECO reads the final database and its parasitics and writes a database
 # ready for the final report of its own variant, which then streams the GDS.
+# It runs on every pass, so the variant eco always holds the hand-off design,
+# repaired or passed on unchanged.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco
 do-eco:
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco $(FLOW_WORK)/reports/asap7/jubbah_itp/eco
@@ -142,8 +144,8 @@ clean-flow:
 
 # own checks of the targets that signoff does not measure, on the newest
 # database unless CHECK_DB names one
-CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
-CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
+CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(dir $(CHECK_DB))6_final.spef))
 .PHONY: checks checks-selftest
 checks:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
@@ -157,13 +159,13 @@ checks-selftest:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks-selftest: no flow database in $(RESULTS)"; exit 1; }
 	scripts/checks_selftest.sh $(CHECK_DB)
 
-# hand-off views: GDS, LEF, Liberty at SS and FF, routed netlist, SPEF, SDC
+# hand-off views of the final (ECO) database: GDS, LEF, Liberty at SS and FF,
+# routed netlist, SPEF, SDC
 VIEWS_DIR := $(CURDIR)/build/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
-VIEWS_FROM = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(RESULTS)/6_final.spef \
-	VIEWS_SDC=$(CURDIR)/flow/constraints/func.sdc VIEWS_GDS=$(RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_FROM = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
+	VIEWS_SDC=$(CURDIR)/flow/constraints/func.sdc VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
 .PHONY: views
-views: gds
+views: eco
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
 	ls -l $(VIEWS_DIR)

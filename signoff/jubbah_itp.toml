@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/jubbah_itp.synth.v"
-odb = "build/flow/results/asap7/jubbah_itp/base/6_final.odb"
-gds = "build/flow/results/asap7/jubbah_itp/base/6_final.gds"
+odb = "build/flow/results/asap7/jubbah_itp/eco/6_final.odb"
+gds = "build/flow/results/asap7/jubbah_itp/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
