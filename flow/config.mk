@@ -31,7 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export FLOORPLAN_UTILIZATION = 56
 export FLOORPLAN_ASPECT = 2
--include $(WORK_HOME)/core_area.mk
+# The outline is fixed with the RTL freeze: 56% of the core on the frozen
+# netlist, row pairs of 0.54 um, margins of 2.16 um (4.32 um east and west).
+# core_size.tcl reports the netlist's utilization of it at every floorplan.
+export CORE_AREA = 4.320 2.160 181.440 90.720
+export DIE_AREA = 0 0 185.760 92.880
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pin_place.tcl
 export PIN_LAYER_VERTICAL = $(IO_PLACER_V)

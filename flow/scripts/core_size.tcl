@@ -1,4 +1,5 @@
-# core and die outline from the synthesized netlist
+# core and die outline that the synthesized netlist would need, against the
+# fixed outline of the configuration
 
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set db [ord::get_db]
@@ -60,8 +61,17 @@ puts [format "%-28s %10s %7.2f x %.2f um" "die" "" $die_width $die_height]
 puts [format "%-28s %10s %12.2f %%" "utilization" "" \
   [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
-set out [open $::env(CORE_AREA_FILE) w]
-puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" \
-  $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
-close $out
+# The outline is fixed in the configuration since the RTL freeze. The netlist
+# must still fit it: a utilization more than three points over the target
+# stops the floorplan.
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+lassign $::env(DIE_AREA) dx0 dy0 dx1 dy1
+set fixed [expr {($x1 - $x0) * ($y1 - $y0)}]
+set fixed_utilization [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $fixed}]
+puts [format "%-28s %10s %7.2f x %.2f um" "fixed core" "" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+puts [format "%-28s %10s %7.2f x %.2f um" "fixed die" "" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}]]
+puts [format "%-28s %10s %12.2f %%" "utilization of fixed core" "" $fixed_utilization]
+if {$fixed_utilization > $::env(FLOORPLAN_UTILIZATION) + 3.0} {
+  utl::error FLW 201 [format "the netlist fills %.2f%% of the fixed core, over %d%% + 3" \
+    $fixed_utilization $::env(FLOORPLAN_UTILIZATION)]
+}
