@@ -158,6 +158,15 @@ checks:
 checks-selftest:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks-selftest: no flow database in $(RESULTS)"; exit 1; }
 	scripts/checks_selftest.sh $(CHECK_DB)
+	@# the fixed outline against a utilization target of 50%, which the
+	@# netlist's 56% must break
+	@if $(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size_fault) FLOORPLAN_UTILIZATION=50 >/dev/null 2>&1; then \
+		echo "FAIL core_size at a 50% target: not caught"; exit 1; \
+	elif grep -q 'FLW-0201' $(LOGS)/2_0_core_size_fault.log; then \
+		echo "PASS core_size at a 50% target: caught ($$(grep -m1 FLW-0201 $(LOGS)/2_0_core_size_fault.log))"; \
+	else \
+		echo "FAIL core_size at a 50% target: no FLW-0201 in $(LOGS)/2_0_core_size_fault.log"; exit 1; \
+	fi
 
 # hand-off views of the final (ECO) database: GDS, LEF, Liberty at SS and FF,
 # routed netlist, SPEF, SDC

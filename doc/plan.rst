@@ -256,12 +256,12 @@ After a core reset the core raises a reload request, which crosses to ``pclk`` t
 Modes and test
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clock ports are driven at 100 MHz from one tester clock, in phase, and ``scan_en`` and ``scan_mode`` are 1. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses eight chains whose lengths lie within 5% of each other, stitched by location. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports are driven at 100 MHz from one tester clock, in phase, and ``scan_en`` and ``scan_mode`` are 1. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses eight chains whose lengths lie within 5% of each other, stitched by location at placement and again in clock-tree order once the trees are built. The scan ports stand in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
 
-The block is a rectangle of aspect 2:1 with its long edges facing north and south. Its size is derived from the synthesized netlist by flow/scripts/core_size.tcl before the floorplan is made. The script adds the area by which the scan swap will enlarge the flops, divides the total by the utilization of 56%, and takes the core height as the square root of half of that area, rounded up to a whole number of row pairs (0.54 um). The core width is twice the height. A margin of eight rows (2.16 um) is left on the north and south edges and twice that on the west and east edges, which keeps the die at the aspect of the core.
+The block is a rectangle of aspect 2:1 with its long edges facing north and south. Its size was derived from the synthesized netlist by flow/scripts/core_size.tcl, and is fixed since the RTL freeze (below). The script adds the area by which the scan swap will enlarge the flops, divides the total by the utilization of 56%, and takes the core height as the square root of half of that area, rounded up to a whole number of row pairs (0.54 um). The core width is twice the height. A margin of eight rows (2.16 um) is left on the north and south edges and twice that on the west and east edges, which keeps the die at the aspect of the core.
 
 .. list-table:: Outline at eight tagged tables (run p03)
    :header-rows: 1
@@ -287,7 +287,10 @@ The block is a rectangle of aspect 2:1 with its long edges facing north and sout
 
 Because the height is rounded up, the estimate lands below 56%. The 3,300 tap cells (96.2 um2) then add 0.6 points, and the floorplan of p03 measures 56.22%, inside the one point that the floorplan check allows. Utilization is judged on the floorplan only, because placement adds buffers and repair cells.
 
-The outline is fixed at RTL freeze, which has not happened yet. Until then it is derived again from every synthesis. The current netlist (runs c01 and p04, 34,226 cells) gives a core of 177.12 x 88.56 um and a die of 185.76 x 92.88 um, with gaps of 5.84 um between the macro groups.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that fixed the outline, with TAGGED_TABLES = 8. The frozen netlist (34,226 cells) at 56% gives a core of 177.12 x 88.56 um, from (4.32, 2.16) to (181.44, 90.72) um, and a die of 185.76 x 92.88 um, 17,253.4 um2 (0.0173 mm2). flow/config.mk sets CORE_AREA and DIE_AREA to these numbers, so they no longer follow synthesis. core_size.tcl still runs before each floorplan, prints the outline that 56% would give and the netlist's utilization of the fixed core, and stops the floorplan (FLW 201) when that utilization exceeds 59%. A later RTL change needs a reason from a report, a review or a failing test, and is entered in the run records with that reason.
 
 Macro band
 ~~~~~~~~~~
@@ -573,7 +576,7 @@ Every crossing and raw reset is bounded by ``set_max_delay -ignore_clock_latency
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. Timing is repaired after the constraints have been read again on the built tree, with margins of 10 ps for setup and 15 ps for hold. The trunk nets are routed at twice the default width and spacing, and the leaf nets keep the default rule. Insertion delay and skew have not been measured yet at eight tables.
+The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. The trunk nets are routed at twice the default width and spacing, and the leaf nets keep the default rule.
 
 Scan
 ----
@@ -582,7 +585,9 @@ Full scan uses eight chains. After the floorplan, flow/scripts/scan_swap.tcl rep
 
 The chains are stitched after global placement by flow/scripts/scan_stitch.tcl. The scan flops are sorted from west to east and cut into eight slices of equal count. The chain lengths therefore differ by one flop at most, well inside the 5% that the specification allows. The script stops (FLW 917) if they differ by more. Within a slice the flops are walked in bands 2 um high, in alternating directions, so that neighbours in the chain are neighbours on the die. Each chain begins and ends at a port buffer (BUFx2_ASAP7_75t_L) placed at its pin, and the order is written to scan_chains.txt beside the database. A synchronizer first stage is never the last flop before a lockup latch or ``scan_out``, because it may drive nothing but its second stage.
 
-The ``pclk`` flops of a slice are gathered into one run, inserted after the ``clk`` flop nearest to them. Every chain thus starts and ends on ``clk``, like its ports. At each change of clock tree a lockup latch (DLLx1_ASAP7_75t_L) is inserted, clocked by the launching flop's clock and open while that clock is low. It holds the bit across the skew between the two trees. In ``shift`` both clock ports are driven from one tester clock in phase. At six tables (p02) the chains held 1,078 or 1,079 flops, and all ``pclk`` flops fell into chain 0, which held both lockup latches. At eight tables the floorplan counts 9,815 flops with a scan twin, about 1,227 for each chain. The stitched chains at eight tables have not been measured yet.
+The ``pclk`` flops of a slice are gathered into one run, inserted after the ``clk`` flop nearest to them. Every chain thus starts and ends on ``clk``, like its ports. At each change of clock tree a lockup latch (DLLx1_ASAP7_75t_L) is inserted, clocked by the launching flop's clock and open while that clock is low. It holds the bit across the skew between the two trees. In ``shift`` both clock ports are driven from one tester clock in phase. At eight tables the floorplan counts 9,815 flops with a scan twin, about 1,227 for each chain.
+
+Stitched by location alone, most neighbours in a chain sit on different leaves of the clock tree. The skew between leaves and the on-chip variation of their unshared branches made nearly every scan input miss hold at FF: on the p04 netlist 9,824 endpoints failed and hold repair took 8,761 buffers (run c01). Once the trees are built, flow/scripts/scan_restitch.tcl therefore stitches the chains again. It walks each tree depth first from its port, taking at every net the load nearest to the last flop taken, so the flops of one leaf follow each other and the next leaf is mostly a sibling under the same buffer. The ``clk`` walk is cut into eight chains of equal count. The ``pclk`` walk stays one run between two lockup latches, in the chain that holds the ``clk`` flop nearest to it, and that chain takes as many fewer ``clk`` flops. The port buffers, the rule on synchronizer first stages and the 5% balance (FLW 930) are as before. The order of placement is kept as scan_chains_place.txt and the new one replaces scan_chains.txt. In run r02, on the same placed netlist, the new order left 610 failing endpoints and 1,207 hold buffers.
 
 Sign-off
 --------
