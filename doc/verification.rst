@@ -163,3 +163,33 @@ The survivor changes no port behaviour under any inputs.
      - The row's write takes its tag from the record, which holds the same inverted hash, so the table keeps a consistent re-encoding of its tags. The only place where the encoding could show is ``nz``, which merges raw tags 0 and 1. The parity of a table's index always equals the parity of its raw tag, because both folds of one history have the parity of the same symbols and ``f7(w)`` and ``f13(w)`` both have the parity of ``w``. Raw tags 0 and 1 therefore never meet in one row, and neither do their inverted pair.
 
 The confidence select of the 160-bit global table (``g_row[1]``, the ``trained`` condition of ``row_confidence``) stuck at 1 is caught by ``hotloop``. It leaves the write mask alone and changes only the confidence that a new entry writes over a row read at a nonzero confidence. That entry starts at the old confidence stepped by one instead of 0. When this leaves it above 0, its first wrong target lowers the confidence and keeps the old target where it should replace it. The run builds exactly this case and fails on the next prediction of the branch.
+
+Project checks on planted faults
+--------------------------------
+
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the clock-tree database of run r02 (chains in clock-tree order), at commit 04bc32a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Planted fault
+     - Result
+   * - scripts/check_targets.tcl
+     - 30 more loads on a prediction-path register (tests/cases/fanout_30_loads.tcl)
+     - caught: ``register fanout max 32 loads (u_select.s4_valid), 1 of 5718 over <= 24 loads FAIL``
+   * - scripts/scan_shift.py
+     - chain 3 cut and rejoined out of order (tests/cases/break_scan_chain.py)
+     - caught: ``FAIL chain 3: ... 43 of 65 bits wrong at scan_out``
+   * - scripts/reset_xcheck.sh
+     - the walk's row counter left without reset (tests/cases/reset_faults.py walk_row)
+     - caught: ``FAIL fetch_req_ready: unknown in 1785 of 1880 samples``
+   * - scripts/reset_xcheck.sh
+     - the S4 clock gate's enable left without reset (reset_faults.py stall_gate)
+     - caught: ``FAIL clock gates: 285 edges with an unknown enable``
+   * - flow/scripts/core_size.tcl
+     - a utilization target of 50% against the fixed outline
+     - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
+
+The floorplan checks (scripts/check_floorplan.tcl, scripts/check_place_reports.py) were seen to fail on the faults of tests/cases/place_faults.tcl and flip_macro_def.py before run p04, and were not run again here.
