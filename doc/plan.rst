@@ -576,7 +576,7 @@ Every crossing and raw reset is bounded by ``set_max_delay -ignore_clock_latency
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. The trunk nets are routed at twice the default width and spacing, and the leaf nets keep the default rule.
+The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. The stage still gives the trunk nets a rule of twice the default width and spacing, but flow/scripts/global_route_setup.tcl takes it off again, so every clock net is routed on the default rule. With the rule, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes).
 
 Scan
 ----

@@ -83,3 +83,47 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - 34,137
      - not read
      - p04-place-clean-clone.rst
+   * - r01
+     - c01's clock-tree database, routed again
+     - detailed route, stopped in its second pass
+     - +10.0 (global route)
+     - 0.0
+     - +4.5 (FF, global route)
+     - 0
+     - 16,458 at 40% of the second pass
+     - as c01
+     - as c01
+     - r02-first-detailed-route.rst
+   * - r02
+     - frozen RTL, fixed outline, commit 92c10da; chains in clock-tree order
+     - detailed route, stopped in its fifth pass
+     - +11.8 (global route)
+     - 0.0
+     - +2.3 (FF, global route)
+     - 0
+     - 2,748 after four passes, 2,142 of them rect-only
+     - 37,249
+     - not read
+     - r02-first-detailed-route.rst
+   * - r03
+     - r02 with 60/45/30% held back on M2 to M4 and 15% above
+     - detailed route, stopped in its first pass
+     - +21.6 (global route)
+     - 0.0
+     - +5.0 (FF, global route)
+     - 0
+     - 11,835 at 80% of the first pass
+     - as r02
+     - as r02
+     - r02-first-detailed-route.rst
+   * - r04
+     - r02 with the clock trunks on the default rule, commit b43ba09
+     - detailed route (running when recorded)
+     - +15.8 (global route)
+     - 0.0
+     - +4.4 (FF, global route)
+     - 0
+     - 13,847 after the first pass, none rect-only
+     - as r02
+     - as r02
+     - r02-first-detailed-route.rst

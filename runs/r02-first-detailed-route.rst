@@ -1,7 +1,7 @@
-r02: first routed pass, scan chains in clock-tree order
-=======================================================
+r02: first detailed route, scan chains in clock-tree order
+==========================================================
 
-The first run from synthesis to the routed database on the frozen RTL and the fixed outline (core 177.12 x 88.56 um, die 185.76 x 92.88 um). It was built by ``make eco`` from commit 92c10da at eight threads. Synthesis and placement gave the same netlist and the same placed DEF, byte for byte, as run p04. Two runs beside it were stopped, and are recorded at the end.
+The first run from synthesis into detailed routing on the frozen RTL and the fixed outline (core 177.12 x 88.56 um, die 185.76 x 92.88 um). It was built by ``make eco`` from commit 92c10da at eight threads. Synthesis and placement gave the same netlist and the same placed DEF, byte for byte, as run p04. Two runs beside it were stopped, and are recorded at the end.
 
 What changed since c01
 ----------------------
@@ -95,11 +95,37 @@ Detailed route
    Short                0   1769    110    486     19    583     31    133      6     64      0      0
    eolKeepOut           0   4140      0    613      0    740      0     86      0     12      0      3
    [INFO DRT-0199]   Number of violations = 6211.      (second pass, 58:02 elapsed)
+   [INFO DRT-0199]   Number of violations = 5204.      (third pass, 40:55 elapsed)
+   [INFO DRT-0199]   Number of violations = 2748.      (fourth pass, 37:21 elapsed)
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     M6     M7
+   CutSpcTbl            0      0      0     13      0      6      0      0      0
+   EOL                  0     10      1      0      1      0      0      0      0
+   Metal Spacing       12     15     82      0    195      0     30      7      1
+   NS Metal             0      0      0      0      2      0      0      0      0
+   Recheck              1     57     41      0      3      0      0      0      0
+   Rect Only            0    165    153      0    747      0   1035     42      0
+   Short                0     26     17      0      7      0      0      2      0
+   eolKeepOut           0     56      8      0     13      0      0      0      0
 
-The first two passes shared the machine with the runs below, so their times are longer than this design needs alone.
+The first two passes shared the machine with the runs below, so their times are longer than this design needs alone. After four passes, 2,142 of the 2,748 violations were rect-only, 1,782 of them on M4 and M5. Every other kind fell by more than 95% from the first pass, but the rect-only count on M4 and M5 stayed near 1,000 a layer from the second pass on (1,023 and 975 after the second, 938 and 1,050 after the third, 747 and 1,035 after the fourth). M4 to M7 are the clock layers, and the 204 trunk nets carried a rule of twice the width and spacing; a wide trunk meeting a via or a default-width branch of the same net leaves a shape that is not a rectangle, which ASAP7 forbids on these layers (LEF58_RECTONLY). Run r04 tested this. The run was stopped during its fifth pass, once r04's first pass had shown no rect-only violation, so r02 has no routed database.
 
-Runs stopped beside it
-----------------------
+Runs beside it
+--------------
+
+r04 is r02's clock-tree database routed with every net on the default rule (flow/scripts/global_route_setup.tcl takes the trunk rule off before global routing, commit b43ba09). Its global route had no overflow and timed at +15.8 ps setup at SS and +4.4 ps hold at FF. On the global routes its clk tree has a mean insertion delay of 361.1 ps at SS (skew 66.0 ps), 14 ps more than r02's because the trunks are narrower, and the worst port register lies 35.2 ps after the mean (58.8 allowed). Its first detailed pass took 18:15 and left 13,847 violations, none of them rect-only, against 22,211 in 46:52 for r02:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13847.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    145      0     41      0     19      0      3      0
+   EOL                  0    653      0    136      0     76      0      1      0      1      0      0
+   Metal Spacing      152    358      0    726      0    103      0     10      0      1      0      1
+   Recheck             20   2419      0   1523      0    299      0     58      0     38      0      4
+   Short                0   1627     89    370     11    120      7     17      8     65      4      0
+   eolKeepOut           0   3930      0    450      0    353      0      6      0      3      0      0
+
+r04 continues as the candidate for the hand-off; its record follows when it ends.
 
 r01 routed the clock-tree database of c01 again, to learn the detailed router's behaviour early. It reached 16,458 violations at 40% of its second pass and was stopped to give r02 the cores, since its database (8,761 hold buffers, port register at +62.4 ps) was superseded.
 
