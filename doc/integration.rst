@@ -1,7 +1,7 @@
 jubbah-itp integration notes
 ============================
 
-``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip holds 96 copies, one for each core. The block contains ten 128 x 64 register-file macros (``fakeregfile_128x64``) and about 36,000 standard cells at synthesis. Its die is 185.76 x 92.88 um in the current run (p04) with the long edges north and south, as derived in the implementation plan (doc/plan.rst, Floorplan). The outline is fixed at RTL freeze, which has not happened yet, and until then it can change with each synthesis.
+``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip holds 96 copies, one for each core. The block contains ten 128 x 64 register-file macros (``fakeregfile_128x64``) and about 36,000 standard cells at synthesis. Its die is 185.76 x 92.88 um (17,253.4 um2) with the long edges north and south, and its core 177.12 x 88.56 um from (4.32, 2.16) to (181.44, 90.72) um. The outline is fixed since the RTL freeze (doc/plan.rst, Floorplan) and is set in flow/config.mk.
 
 Views
 -----
@@ -15,40 +15,31 @@ The views are built from the checkout by the Makefile, except the LEF and the Li
      - File
      - Target
    * - GDS
-     - RESULTS/base/6_final.gds
-     - ``make gds``
-   * - Routed netlist
-     - RESULTS/base/6_final.v
-     - ``make gds``
+     - RESULTS/eco/6_final.gds
+     - ``make eco`` (the default goal)
+   * - Database
+     - RESULTS/eco/6_final.odb
+     - ``make eco``
    * - SPEF
-     - RESULTS/base/6_final.spef
-     - ``make gds``
-   * - SDC, ``func``
-     - RESULTS/base/6_final.sdc
-     - ``make gds``
+     - RESULTS/eco/6_final.spef
+     - ``make eco``
+   * - Routed netlist, LEF abstract, Liberty at SS and FF, SDC with plain numbers, and copies of the GDS and SPEF
+     - build/views/jubbah_itp.v, .lef, jubbah_itp_slow.lib, jubbah_itp_fast.lib, .sdc, .gds, .spef
+     - ``make views``
    * - SDC as committed
      - flow/constraints/func.sdc, flow/constraints/shift.sdc
      - none
-   * - Database and DEF
-     - RESULTS/base/6_final.odb, RESULTS/base/6_final.def
-     - ``make gds``
-   * - The same views after the ECO stage
-     - RESULTS/eco/6_final.*
-     - ``make eco`` (the default goal)
-   * - LEF
-     - not written yet
-     - none
-   * - Liberty at SS and FF
-     - not written yet
-     - none
+   * - Scan chain order
+     - RESULTS/base/scan_chains.txt
+     - ``make cts``
 
-The ECO stage repairs whatever setup, hold, slew, capacitance or fanout misses remain on the final database, and passes it on unchanged when there are none. The sign-off configuration reads the base database and GDS.
+The ECO stage repairs whatever setup, hold, slew, capacitance or fanout misses remain on the routed database, and passes it on unchanged when there are none. Its variant (RESULTS/eco) always holds the hand-off design, and the sign-off configuration, the project checks and the views read it. The stages before it leave their own databases in RESULTS/base.
 
 The kit's register file is an abstract without layout. The GDS therefore contains an empty cell named ``fakeregfile_128x64`` where each macro stands.
 
-The written SDC holds plain numbers. The committed files source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) to place the port budgets at the mean clock arrival, and can be read only where that command is installed.
+The committed SDC files source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) to place the port budgets at the mean clock arrival, and can be read only where that command is installed. The SDC that ``make views`` writes holds plain numbers.
 
-No make target writes the LEF or the Liberty models yet. When they are added, each Liberty model must be written in a session that loads its own corner alone, from an SDC without the clock port's driving cell. Otherwise every model takes the slow clock-to-output, or counts the driving cell (about 25 ps) into every arc.
+flow/scripts/write_views.tcl writes each Liberty model in a session that loads its own corner alone, so that the fast model does not take the slow clock-to-output. The models are written with ideal input drivers, so that no driving cell (about 25 ps) is counted into their arcs; the chip adds its own. No view has been written yet, because no routed database exists (runs/runs.rst).
 
 Pins
 ----
@@ -117,7 +108,7 @@ Clocks and resets
    * - ``clk`` and ``apb_pclk`` in ``shift``
      - one tester clock at 100 MHz on both ports, in phase
 
-Both resets are synchronized inside the block, and the chip needs no synchronizer of its own. Either reset may be used alone. What each does to the other domain, and how the ports behave around a reset, is defined in the interface specification (doc/interface.rst), and so are the rules that the fetch unit and the back end must keep. Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must be balanced to that point, the block's own insertion delay included. That delay has not been measured yet.
+Both resets are synchronized inside the block, and the chip needs no synchronizer of its own. Either reset may be used alone. What each does to the other domain, and how the ports behave around a reset, is defined in the interface specification (doc/interface.rst), and so are the rules that the fetch unit and the back end must keep. Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must be balanced to that point, the block's own insertion delay included. That delay is known so far only from global routes (Status, below).
 
 Port budgets
 ------------
@@ -163,9 +154,9 @@ Scan
 
 The block has eight scan chains of equal length, within one flop, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high bypasses the two reset synchronizers and the resets act straight from their pins. The tester must hold both resets static while it shifts. ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
 
-Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` flops passes between the two clock trees through a lockup latch at each crossing. The tester clock need only drive both clock ports in phase. The order of every chain is written to RESULTS/base/scan_chains.txt by the placement, one line for each flop or lockup latch. The reset synchronizer flops are not scanned.
+Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` flops passes between the two clock trees through a lockup latch at each crossing. The tester clock need only drive both clock ports in phase. The chains are stitched by location at placement and again in the order of the clock trees once they are built, which keeps neighbours in a chain on one clock leaf. The final order of every chain is written to RESULTS/base/scan_chains.txt by the clock-tree stage, one line for each flop or lockup latch, and the order of placement to scan_chains_place.txt. The reset synchronizer flops are not scanned.
 
 Status
 ------
 
-The block is not signed off. The floorplan at eight tagged tables (run p03 in runs/) passes the project's floorplan checks. No routed database exists at eight tagged tables yet, and no figure of timing, drop, clock tree or chain length after routing can be given. Every open item of the sign-off stands in signoff/pending with its cause.
+The block is not signed off. The RTL is frozen and the outline fixed. Run r02 took the frozen netlist through the clock trees and global routing, and its detailed route kept rect-only violations on the clock layers that the trunks' double-width rule caused. Run r04 routes the same database with every clock net on the default rule (runs/r02-first-detailed-route.rst). No figure after detailed routing can be given yet: insertion delay, drop and the views are open, and every open item of the sign-off stands in signoff/pending with its cause. On the global routes of r02 the clk tree has a mean insertion delay of 346.8 ps at SS and 199.0 ps at FF, which the chip's clock tree must allow for; r04's is 361.1 ps at SS.
