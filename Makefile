@@ -130,14 +130,19 @@ do-gds:
 # The ECO reads the final database and its parasitics and writes a database
 # ready for the final report of its own variant, which then streams the GDS.
 # It runs on every pass, so the variant eco always holds the hand-off design,
-# repaired or passed on unchanged.
+# repaired or passed on unchanged. Unchanged, the routed database's final
+# report, parasitics and GDS are copied over as they are.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco
 do-eco:
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco $(FLOW_WORK)/reports/asap7/jubbah_itp/eco
 	mkdir -p $(ECO_RESULTS)
 	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
 		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(RESULTS)/6_final.sdc ECO_RESULTS=$(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	if [ -f $(ECO_RESULTS)/unchanged ]; then \
+		cp $(RESULTS)/6_final.* $(ECO_RESULTS)/; \
+	else \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -37,6 +37,8 @@ set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 if {$clean} {
   utl::info FLW 502 "nothing to repair, the database is passed on unchanged"
   write_results $output
+  # The final report and GDS of the routed database then stand as they are.
+  close [open $output/unchanged w]
   exit
 }
 
