@@ -183,3 +183,9 @@ views: eco
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
 	ls -l $(VIEWS_DIR)
+
+# picture of the routed hand-off design for the run records
+.PHONY: routed-image
+routed-image: eco
+	$(call ORFS_RUN,flow/scripts/routed_image.py,8_3_routed_image) \
+		IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_routed.png

@@ -1,10 +1,15 @@
 include = "signoff/jubbah_itp.limits.toml"
 design = "design.json"
 
+# The hand-off design is the ECO variant. "-D variant=base" judges the routed
+# database before the ECO instead.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/synth/jubbah_itp.synth.v"
-odb = "build/flow/results/asap7/jubbah_itp/eco/6_final.odb"
-gds = "build/flow/results/asap7/jubbah_itp/eco/6_final.gds"
+odb = "build/flow/results/asap7/jubbah_itp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/jubbah_itp/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

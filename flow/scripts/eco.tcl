@@ -11,14 +11,30 @@ foreach corner $::env(CORNERS) {
 set block [ord::get_db_block]
 set output $::env(ECO_RESULTS)
 
+# Slew, capacitance and fanout misses are counted from the checker's own
+# report; the count functions of the timer crashed here (CheckFanouts).
 proc misses {} {
-  set found [dict create \
+  global output
+  set report $output/eco_design_rules.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set section ""
+  set file [open $report r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$section eq ""} {
+        close $file
+        utl::error FLW 507 "cannot tell which check '$line' of $report belongs to"
+      }
+      dict incr counts $section
+    }
+  }
+  close $file
+  return [dict merge [dict create \
     setup [expr {1e12 * [sta::worst_slack_cmd max]}] \
-    hold [expr {1e12 * [sta::worst_slack_cmd min]}] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
-  return $found
+    hold [expr {1e12 * [sta::worst_slack_cmd min]}]] $counts]
 }
 
 proc write_results {output} {
@@ -53,7 +69,13 @@ source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+# scan_en and scan_mode are constant in the functional SDC, and the resizer
+# leaves the nets behind constants alone: the reset bypass behind scan_mode
+# kept a two-input gate driving 37 loads at 634 ps of slew. The case analysis
+# is lifted while repair_design runs, as in the clock-tree stage.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 
