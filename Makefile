@@ -187,5 +187,5 @@ views: eco
 # picture of the routed hand-off design for the run records
 .PHONY: routed-image
 routed-image: eco
-	$(call ORFS_RUN,flow/scripts/routed_image.py,8_3_routed_image) \
-		IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_routed.png
+	$(call ORFS_RUN,flow/scripts/routed_image.tcl,8_3_routed_image) \
+		IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_routed.png
