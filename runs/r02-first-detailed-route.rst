@@ -125,7 +125,7 @@ r04 is r02's clock-tree database routed with every net on the default rule (flow
    Short                0   1627     89    370     11    120      7     17      8     65      4      0
    eolKeepOut           0   3930      0    450      0    353      0      6      0      3      0      0
 
-r04 continues as the candidate for the hand-off; its record follows when it ends.
+r04 went on to a routed database without violations; its record is r04-first-routed-database.rst.
 
 r01 routed the clock-tree database of c01 again, to learn the detailed router's behaviour early. It reached 16,458 violations at 40% of its second pass and was stopped to give r02 the cores, since its database (8,761 hold buffers, port register at +62.4 ps) was superseded.
 

@@ -118,12 +118,12 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - r02-first-detailed-route.rst
    * - r04
      - r02 with the clock trunks on the default rule, commit b43ba09
-     - detailed route (running when recorded)
-     - +15.8 (global route)
+     - routed database and GDS; sign-off in both modes; ECO stopped (DRT-1231)
+     - +7.4 (extracted)
      - 0.0
-     - +4.4 (FF, global route)
+     - -0.44 (FF, 2 endpoints)
      - 0
-     - 13,847 after the first pass, none rect-only
-     - as r02
-     - as r02
-     - r02-first-detailed-route.rst
+     - 0 router violations; drc check passes
+     - 37,284
+     - 6,395.7
+     - r04-first-routed-database.rst

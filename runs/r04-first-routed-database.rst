@@ -1,0 +1,114 @@
+r04: first routed database, clock trunks on the default rule
+============================================================
+
+The clock-tree database of r02 (commit 92c10da: frozen RTL, fixed outline, chains in clock-tree order) routed with every clock net on the default rule (commit b43ba09, flow/scripts/global_route_setup.tcl), at eight threads. It is the first routed database and GDS of the design, and the sign-off command ran on it in both modes at SS, TT and FF. The ECO stage that should follow did not run through, so the figures here are of the routed database before the ECO (build/flow/results/asap7/jubbah_itp/base).
+
+.. image:: img/r04-routed.png
+
+The picture is drawn by flow/scripts/routed_image.tcl from 6_final.odb, without the standard cells: M9 straps upright, M8 straps across, the ten macros in the band and the pins on all four edges.
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13847.     first pass, 18:15
+   [INFO DRT-0199]   Number of violations = 2246.      second pass, 16:37
+   [INFO DRT-0199]   Number of violations = 1462.      third pass
+   [INFO DRT-0199]   Number of violations = 42.        fourth pass
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:17:16, elapsed time = 00:52:36, memory = 13677.98 (MB), peak = 15937.94 (MB)
+   route: 4172 s    (global route, detailed route and fill cells; part of it shared the machine with r02)
+   gds: 391 s
+
+Final report
+------------
+
+From build/flow/reports/asap7/jubbah_itp/base/6_final_slack.rpt and 6_final_clock_tree.rpt (extracted parasitics, read for each corner):
+
+.. code-block:: text
+
+   corner  setup_wns    setup_tns   hold_wns     hold_tns
+   slow          7.4          0.0       10.4          0.0
+   fast        263.7          0.0       -0.4         -0.8
+
+   clock  corner  sinks   min_ps  mean_ps   max_ps  skew_ps  port_ps port_bar macro_ps
+   clk    slow     9770    312.3    338.2    376.8     64.5     32.7     58.8  294-346
+          worst port register u_update.u0_target[16]$_DFF_P_/CLK
+   clk    fast     9770    180.5    200.8    228.1     47.6     22.3     58.8  167-199
+          worst port register u_history.hist_checkpoint[1525]$_DFF_P_/CLK
+   pclk   slow       51     59.9     61.2     68.4      8.5     -0.8    500.0        -
+          worst port register u_apb.apb_word[1]$_DFF_P_/CLK
+   pclk   fast       51     34.8     35.9     36.9      2.1     -0.7    500.0        -
+          worst port register u_apb.apb_word[5]$_DFF_P_/CLK
+
+The worst port register lies 32.7 ps after the mean arrival at SS (58.8 ps allowed); the three leaves moved up in the clock-tree stage hold. 45 pins exceed the 320 ps slew limit, all of them behind the reset bypass (Sign-off, below).
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/jubbah_itp.toml -j 8 -D variant=base`` (the configuration's variable then named the routed database before the ECO; it is now the default). The tool's own lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   FAIL  antenna      0 of 1 items passed, 18 s
+   FAIL  placement    4 of 5 items passed, 34 s
+   FAIL  grid         7 of 8 items passed, 49 s
+   PASS  size         2 of 2 items passed, 50 s
+   FAIL  structure    7 of 8 items passed, 56 s
+   PASS  design       14 of 14 items passed, 68 s
+   FAIL  crossings    10 of 11 items passed, 135 s
+   PASS  bench        15 of 15 items passed, 148 s
+   FAIL  macros       7 of 8 items passed, 154 s
+   FAIL  parasitics   3 of 4 items passed, 159 s
+   FAIL  corners      11 of 12 items passed, 162 s
+   PASS  coverage     4 of 4 items passed, 163 s
+   FAIL  equiv        6 of 7 items passed, 238 s
+   FAIL  lvs          7 of 8 items passed, 265 s
+   FAIL  constrained  19 of 20 items passed, 588 s
+   FAIL  clocks       13 of 14 items passed, 588 s
+   FAIL  exceptions   3 of 4 items passed, 588 s
+   FAIL  sdc          21 of 22 items passed, 589 s
+   FAIL  routing      6 of 7 items passed, 646 s
+   FAIL  rtl          6 of 7 items passed, 718 s
+   FAIL  drc          3 of 4 items passed, 896 s
+   PASS  mutants      2 of 2 items passed, 925 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        4 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF FAIL jubbah_itp (not signed off): 6 passed; failed: equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals; open: gatesim, power, ir, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Most of the failed checks failed on one item only, ``pending/*``: the check passed, and the tool asks for its pending row to be removed. That holds for equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions and goals, whose rows are now gone from signoff/pending. The real misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Check
+     - Miss
+     - Cause and next step
+   * - gatesim
+     - every run fails at 3.527 ns: ``MISMATCH ... scan_out expected 0 actual bd``
+     - The bench compares ``scan_out`` with the RTL, where it is tied low. On the stitched netlist each ``scan_out`` is the last flop of its chain. The bench must leave the inserted ports out of its comparison.
+   * - power, ir
+     - not computed: the workload's gate-level run fails as above
+     - follows gatesim
+   * - slack
+     - func hold -0.44 ps at FF (2 endpoints, ``u_history.hist_dir_tag_fold[32]``); shift hold -230 ps at SS (37 endpoints, ``u_apb.apb_request`` to ``u_request_sync.sync_first``), output hold -158 ps (``apb_prdata``), removal -45 ps (``rst_n`` to the core reset synchronizer)
+     - The func miss is the ECO's. In shift mode both trees form one tester clock, and shift.sdc has neither the crossing exceptions of func.sdc nor a held reset; the pclk tree (61 ps) runs 277 ps ahead of the clk tree (338 ps).
+   * - electrical
+     - 45 pins over 320 ps of slew (634 ps at SS), one output over fanout (36 of 24) and capacitance (48.9 of 46.1 fF)
+     - ``_32553_``, a NAND2 after ``scan_mode`` in the reset bypass, drives 37 loads. The resizer leaves nets behind a case-analysis constant alone; the ECO now lifts the case analysis around repair_design.
+   * - record
+     - runs/signoff.csv has no row
+     - written by a whole run with --record once these misses are gone
+
+Main figures of the run: setup slack +7.4 ps (func, SS), clk insertion delay 338.2 ps at SS, clock pin slew 56.4 ps at TT (60 allowed), 37,284 placed cells and 6,395.7 um2 of cell area (59.29% of the core with the macros), wire length 296,711 um with 433,031 vias, router_violations 0, and a passing drc check (drc_violations 0, drc_stock_markers 20,631).
+
+ECO
+---
+
+The ECO stage found setup +7.4 ps, hold -0.44 ps and 45 slew misses on the extracted routes, changed 117 cells and unrouted 233 nets, and its detailed route stopped with DRT-1231 (a pin without an access point), the failure that an ECO on a routed block can meet on nets it did not touch. The next step is to destroy the wires of the nets that DRT-1231 names as well and route again. The views (make views) read the ECO variant and were not written.
