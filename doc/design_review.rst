@@ -54,12 +54,12 @@ Plan review
      - S2, S3 and S4 as first drawn had slacks about 300 ps apart.
      - Serious
      - S2 ends with partial compares and parity terms, S3 forms the hit and the longest match, S4 the three-way choice.
-     - Run p03: S2 561.5, S3 642.6, S4 579.4 ps, spread 81.1 ps at placement (estimate). Not yet measured after routing
+     - Run r04 after routing (extracted): S2 541.3, S3 589.1, S4 544.7 ps, spread 47.8 ps: passes (scripts/check_targets.tcl)
    * - R9
      - A grid without M7 straps dropped about 9% against 3%.
      - Serious
      - Sparse M7 straps join M6 to M8, with widened cut pitches.
-     - Sign-off ir check: not run yet (no routed database)
+     - Sign-off ir check on run r04: 4.72% on VDD and 5.39% on VSS against 3%: fails. The straps did not bring the drop within the limit; the drop map is still to be read
    * - R10
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported

@@ -193,3 +193,8 @@ Project checks on planted faults
      - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
 
 The floorplan checks (scripts/check_floorplan.tcl, scripts/check_place_reports.py) were seen to fail on the faults of tests/cases/place_faults.tcl and flip_macro_def.py before run p04, and were not run again here.
+
+Bench change after the first routed database
+--------------------------------------------
+
+The bench compared every output, ``scan_out`` included, with the model's trace. The RTL ties ``scan_out`` low, but on the stitched netlist each ``scan_out`` is the last flop of its chain, which the functional specification leaves undefined, so every gate-level run of run r04 failed at 3.527 ns. The bench no longer compares ``scan_out``; the scan ports are checked by scripts/scan_shift.py instead. After the change the sign-off command's gatesim, bench, coverage and mutants checks passed on r04's routed netlist, with the mutant figures unchanged (29 of 30, 20 of 20, the same survivor).

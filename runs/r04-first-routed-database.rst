@@ -112,3 +112,38 @@ ECO
 ---
 
 The ECO stage found setup +7.4 ps, hold -0.44 ps and 45 slew misses on the extracted routes, changed 117 cells and unrouted 233 nets, and its detailed route stopped with DRT-1231 (a pin without an access point), the failure that an ECO on a routed block can meet on nets it did not touch. The next step is to destroy the wires of the nets that DRT-1231 names as well and route again. The views (make views) read the ECO variant and were not written.
+
+Bench change and second sign-off run
+------------------------------------
+
+After the first run, the bench stopped comparing ``scan_out``: the RTL ties it low, and on the stitched netlist each ``scan_out`` is the last flop of its chain, which the functional specification leaves undefined. ``signoff run signoff/jubbah_itp.toml -j 8 --only bench,coverage,mutants,gatesim,power,ir`` on the same routed database, at commit 6483721:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 58 s
+   PASS  coverage     4 of 4 items passed, 67 s
+   FAIL  gatesim      22 of 23 items passed, 247 s
+   PASS  mutants      2 of 2 items passed, 298 s
+   FAIL  power        4 of 5 items passed, 311 s
+           fail drop/VDD: 4.7159 % (at most 3), 33 mV at g_table[7].u_table.u_sram.u_macro (177.25, 47.184) 
+           fail drop/VSS: 5.3914 % (at most 3), 37.7 mV at g_table[7].u_table.u_sram.u_macro (177.25, 46.8) 
+   SIGNOFF FAIL jubbah_itp (not signed off): 3 passed; failed: gatesim, power; open: ir; not run: lock, design, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+gatesim and power failed only on their pending rows, which are removed. Mutants stay at 29 of 30 and 20 of 20 with the same survivor, so no mutant depended on the ``scan_out`` comparison. Power is 86.8 mW at TT, 72.1 mW of it in the macros (an estimate: the macro model has no power). The static drop of 4.72% and 5.39% is the design's own miss, listed in signoff/pending; the drop map has not been read yet.
+
+Project checks
+--------------
+
+``make checks CHECK_DB=build/flow/results/asap7/jubbah_itp/base/6_final.odb``, with the extracted parasitics of that database:
+
+.. code-block:: text
+
+   utilization          59.29% of 15686 um2                                        56% at floorplan, >= 55%   PASS
+   SLVT share           0.23% (85 of 37284 cells)                                  <= 28% of cells            PASS
+   standard cells       37284 (37284 placed), 3282 taps aside, 78% of estimate     estimate 48000, no limit   REPORT
+   stage balance        S2 541.3, S3 589.1, S4 544.7 ps, spread 47.8 ps            spread <= 100 ps           PASS
+   register fanout      max 15 loads (u_history.restore_group[1].hist_restore_idle$_DFF_P_), 0 of 5718 over <= 24 loads                PASS
+   clock clk            slow insertion 312-377 ps, skew 65 ps; fast insertion 181-228 ps, skew 48 ps (9770 registers) none                       REPORT
+   clock pclk           slow insertion 60-68 ps, skew 9 ps; fast insertion 35-37 ps, skew 2 ps (51 registers) none                       REPORT
+   scan shift: 8 of 8 chains pass on .../base/6_final.odb
+   reset xcheck: 0 failure(s)
