@@ -59,7 +59,7 @@ Plan review
      - A grid without M7 straps dropped about 9% against 3%.
      - Serious
      - Sparse M7 straps join M6 to M8, with widened cut pitches.
-     - Sign-off ir check on run r04: 4.72% on VDD and 5.39% on VSS against 3%: fails. The straps did not bring the drop within the limit; the drop map is still to be read
+     - Sign-off ir check on run r04: 4.72% on VDD and 5.39% on VSS against 3%: fails. The worst point is the macro at the east edge of the core, 11 to 20 um beyond the last M7 strap pair; the next worst macro drops 2.0%
    * - R10
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported

@@ -129,7 +129,7 @@ After the first run, the bench stopped comparing ``scan_out``: the RTL ties it l
            fail drop/VSS: 5.3914 % (at most 3), 37.7 mV at g_table[7].u_table.u_sram.u_macro (177.25, 46.8) 
    SIGNOFF FAIL jubbah_itp (not signed off): 3 passed; failed: gatesim, power; open: ir; not run: lock, design, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-gatesim and power failed only on their pending rows, which are removed. Mutants stay at 29 of 30 and 20 of 20 with the same survivor, so no mutant depended on the ``scan_out`` comparison. Power is 86.8 mW at TT, 72.1 mW of it in the macros (an estimate: the macro model has no power). The static drop of 4.72% and 5.39% is the design's own miss, listed in signoff/pending; the drop map has not been read yet.
+gatesim and power failed only on their pending rows, which are removed. Mutants stay at 29 of 30 and 20 of 20 with the same survivor, so no mutant depended on the ``scan_out`` comparison. Power is 86.8 mW at TT, 72.1 mW of it in the macros (an estimate: the macro model has no power). The static drop of 4.72% and 5.39% is the design's own miss, listed in signoff/pending. In the tool's voltage map (ir/VDD.voltage.csv) the worst point is g_table[7]'s macro, flush with the east edge of the core, at 0.667 V; the next worst macro, g_table[5], is at 0.686 V (2.0%). By the plan's strap positions the last M7 pair stands near x = 161 um, 11 to 20 um west of that macro, which M6 alone then feeds. An M7 strap over each edge of the macro band is the fix, and it changes the floorplan.
 
 Project checks
 --------------
