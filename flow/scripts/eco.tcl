@@ -69,13 +69,15 @@ source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-# scan_en and scan_mode are constant in the functional SDC, and the resizer
-# leaves the nets behind constants alone: the reset bypass behind scan_mode
-# kept a two-input gate driving 37 loads at 634 ps of slew. The case analysis
-# is lifted while repair_design runs, as in the clock-tree stage.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# scan_mode is constant in the functional SDC, and the resizer leaves the
+# nets behind constants alone: the reset bypass behind scan_mode kept a
+# two-input gate driving 37 loads at 634 ps of slew. Its case analysis is
+# lifted while repair_design runs. scan_en keeps its own: its tree was built
+# in the clock-tree stage, and with it lifted as well the reroute stopped on
+# a scan flop's SE pin without an access point (DRT-1231, run r04).
+unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 
