@@ -112,59 +112,6 @@ foreach inst $changed {
     }
   }
 }
-# A changed cell can take the pin access of its neighbours, and the router
-# then stops (DRT-1231, first seen on an unchanged flop's SE pin in run r04).
-# The nets on every cell within 1.5 um of a changed one are routed again
-# too. Cells are found through bins of 5 um.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round(1.5 * $dbu)}]
-set bin [expr {5 * $dbu}]
-set near [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  lassign $area x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend near "$bx,$by" $area
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set hit 0
-  for {set bx [expr {[$box xMin] / $bin}]} {!$hit && $bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {!$hit && $by <= [$box yMax] / $bin} {incr by} {
-      if {![dict exists $near "$bx,$by"]} {
-        continue
-      }
-      foreach area [dict get $near "$bx,$by"] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set hit 1
-          break
-        }
-      }
-    }
-  }
-  if {!$hit} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr neighbour_nets
-    }
-  }
-}
-utl::info FLW 508 "$neighbour_nets more nets on cells next to the changed ones"
-
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
