@@ -112,6 +112,29 @@ foreach inst $changed {
     }
   }
 }
+# A cell on a rerouted net gets its pin access computed again, and a pin
+# whose net kept its old wire can then be left without an access point
+# (DRT-1231, three times on one scan flop's SE pin in run r04). Every net
+# of such a cell is therefore routed again too.
+set cells [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    dict set cells [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set more 0
+dict for {name inst} $cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+        && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr more
+    }
+  }
+}
+utl::info FLW 508 "$more more nets on the cells of the rerouted nets"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
