@@ -111,7 +111,25 @@ Main figures of the run: setup slack +7.4 ps (func, SS), clk insertion delay 338
 ECO
 ---
 
-The ECO stage found setup +7.4 ps, hold -0.44 ps and 45 slew misses on the extracted routes, changed 117 cells and unrouted 233 nets, and its detailed route stopped with DRT-1231 (a pin without an access point), the failure that an ECO on a routed block can meet on nets it did not touch. The next step is to destroy the wires of the nets that DRT-1231 names as well and route again. The views (make views) read the ECO variant and were not written.
+The ECO stage found setup +7.4 ps, hold -0.44 ps and 45 slew misses on the extracted routes, changed 117 cells and unrouted 233 nets, and its detailed route stopped with DRT-1231 (a pin without an access point), the failure that an ECO on a routed block can meet on nets it did not touch. Three more attempts, each a commit of flow/scripts/eco.tcl, stopped on the same pin, ``u_records.g_record[0].record_tables[15]/SE``, of an unchanged scan flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells changed, nets routed again
+     - Result
+   * - the nets of every cell within 1.5 um of a changed one routed again too
+     - 117, 5,796
+     - DRT-1231 on the same pin, 2,192 violations at 50% of the pass
+   * - the case analysis of scan_en kept (only scan_mode's lifted), neighbours' nets no longer rerouted
+     - 115, 230
+     - DRT-1231 on the same pin, 102 violations at 50%
+   * - every non-clock net of each cell on a rerouted net routed again too
+     - 115, 981
+     - DRT-1231 on the same pin, 631 violations at 50%
+
+Since the pin's own net was routed again in the last attempt, the cause is more likely the placement of a new cell beside that flop, which leaves the SE pin no legal access, than an old wire. That is the next thing to read. The views (make views) read the ECO variant and were not written.
 
 Bench change and second sign-off run
 ------------------------------------
