@@ -14,7 +14,8 @@ ORFS := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-FLOW_FILES := flow/config.mk flow/synth.mk $(wildcard flow/constraints/*.sdc)
+# shift.sdc is read by sign-off alone, so it is no input of any stage
+FLOW_FILES := flow/config.mk flow/synth.mk flow/constraints/flow.sdc flow/constraints/func.sdc
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_FILES) \
 	flow/scripts/core_size.tcl flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/write_sdc.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
@@ -157,6 +158,7 @@ checks:
 	status=0; \
 	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
 	python3 scripts/scan_shift.py $(CHECK_DB) || status=1; \
+	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
 	exit $$status
 

@@ -6,7 +6,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_cluster
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export CTS_SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
 export MACRO_CLOCK_LEVELS = 2
 # A leaf whose port registers arrive more than this after the mean clock
 # arrival at SS is fed one buffer higher up (ps; sign-off allows 58.8).
@@ -15,7 +15,8 @@ export PORT_ADVANCE_PS = 35
 # The floorplan's repair also reads SETUP_SLACK_MARGIN, so the margins of the
 # later repairs go under names of their own and the hooks pass them on (ps).
 export REPAIR_SETUP_MARGIN = 10
-export REPAIR_HOLD_MARGIN = 5
+# Hold at 5 ps left -0.44 ps at FF after extraction (run r04).
+export REPAIR_HOLD_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_setup.tcl

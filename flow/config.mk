@@ -10,7 +10,9 @@ export NUM_CORES = 8
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(SYNTH_NETLIST)
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+# flow.sdc is func.sdc with scan_mode left free, for the repairs
+export FLOW_CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
+export SDC_FILE = $(FLOW_CONSTRAINTS_DIR)/flow.sdc
 export CORNER = WC
 # RVT is loaded for the netlist's clock gates and the SDC's port drivers
 export ASAP7_USE_VT = $(FLOW_VT) RVT

@@ -44,5 +44,9 @@ for fault in walk_row stall_gate; do
     "$work/reset_$fault.log" $?
 done
 
-echo "$((4 - failures)) passed, $failures failed"
+# shift-mode scan enable held at 0: the held word's endpoints then capture
+"$project/scripts/check_shift_capture.tcl" "$database" 0 > "$work/shift_capture.log" 2>&1
+expect "check_shift_capture with scan_en at 0" "^FAIL .*/SE is '0' in shift mode" "$work/shift_capture.log" $?
+
+echo "$((5 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

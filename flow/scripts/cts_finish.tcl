@@ -173,19 +173,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# The trunks get twice the width and spacing. Leaves keep the default rule,
-# since several hundred of them would take too many tracks.
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [sta::find_all_clk_nets] {
-  if {[llength [$net getBTerms]] || [drives_sinks $net]} {
-    continue
-  }
-  $net setNonDefaultRule $trunk_rule
-  incr trunks
-}
-utl::info FLW 304 "$trunks clock trunk nets on the clock_trunk rule"
+# Every clock net stays on the default rule. With the trunks at twice the
+# width and spacing, the detailed route of run r02 kept about 1,000
+# rect-only violations on each of M4 and M5 through its fourth pass; without
+# the rule, run r04 routed clean.
 
 report_clock_trees $::env(REPORTS_DIR)/4_cts_clock_tree.rpt
 report_slack_summary $::env(REPORTS_DIR)/4_cts_slack.rpt

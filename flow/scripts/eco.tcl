@@ -69,15 +69,11 @@ source [file join [file dirname [info script]] global_route_setup.tcl]
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-# scan_mode is constant in the functional SDC, and the resizer leaves the
-# nets behind constants alone: the reset bypass behind scan_mode kept a
-# two-input gate driving 37 loads at 634 ps of slew. Its case analysis is
-# lifted while repair_design runs. scan_en keeps its own: its tree was built
-# in the clock-tree stage, and with it lifted as well the reroute stopped on
-# a scan flop's SE pin without an access point (DRT-1231, run r04).
-unset_case_analysis [get_ports scan_mode]
+# The routed database's constraints are the flow's (flow.sdc): scan_mode is
+# free, so repair_design sees the reset bypass, which is live in the test
+# modes. scan_en keeps its case analysis: its tree was built in the
+# clock-tree stage.
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 
@@ -144,7 +140,27 @@ dict for {name net} $touched {
 utl::info FLW 504 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $output/eco_congestion.rpt
 
-detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
+# without an access point) on nets it did not touch: in run r04 it stopped
+# four times on one scan flop's SE pin, whatever nets were routed again. If
+# it stops, every signal wire is destroyed and the router runs again on the
+# kept global-route guides.
+if {[catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  utl::warn FLW 509 "detailed route stopped ($message); every signal net is routed again on its guides"
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr all
+    }
+  }
+  utl::info FLW 510 "$all signal nets to route again"
+  detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 if {![design_is_routed]} {
   utl::error FLW 505 "nets are left unrouted after the ECO"
 }

@@ -14,14 +14,14 @@ set_global_routing_layer_adjustment M7 0.25
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(REPAIR_HOLD_MARGIN)
 
-# Clock trunks on the default rule. With twice the width and spacing, the
-# first detailed route (run r02) kept about 1,000 rect-only violations on each
-# of M4 and M5, where the clock trunks run, through its third pass.
-set trunks 0
+# Every net on the default rule. The clock-tree stage assigns no rule (run r02
+# kept about 1,000 rect-only violations on each of M4 and M5 with double-width
+# trunks); a rule found here is taken off and counted.
+set ruled 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-    incr trunks
+    incr ruled
   }
 }
-utl::info FLW 401 "$trunks clock trunk nets back on the default rule"
+utl::info FLW 401 "$ruled nets taken off a non-default rule"
