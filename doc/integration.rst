@@ -27,7 +27,7 @@ The views are built from the checkout by the Makefile, except the LEF and the Li
      - build/views/jubbah_itp.v, .lef, jubbah_itp_slow.lib, jubbah_itp_fast.lib, .sdc, .gds, .spef
      - ``make views``
    * - SDC as committed
-     - flow/constraints/func.sdc, flow/constraints/shift.sdc
+     - flow/constraints/func.sdc and flow/constraints/shift.sdc (sign-off's two modes); flow/constraints/flow.sdc (the flow's: func.sdc with ``scan_mode`` free)
      - none
    * - Scan chain order
      - RESULTS/base/scan_chains.txt
@@ -154,7 +154,7 @@ Scan
 
 The block has eight scan chains of equal length, within one flop, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high bypasses the two reset synchronizers and the resets act straight from their pins. The tester must hold both resets static while it shifts. ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
 
-Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` flops passes between the two clock trees through a lockup latch at each crossing. The tester clock need only drive both clock ports in phase. The chains are stitched by location at placement and again in the order of the clock trees once they are built, which keeps neighbours in a chain on one clock leaf. The final order of every chain is written to RESULTS/base/scan_chains.txt by the clock-tree stage, one line for each flop or lockup latch, and the order of placement to scan_chains_place.txt. The reset synchronizer flops are not scanned.
+Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` flops passes between the two clock trees through a lockup latch at each crossing. The tester clock need only drive both clock ports in phase. shift.sdc declares it on each port with the same waveform, as ``tester`` on ``clk`` and ``tester_pclk`` on ``apb_pclk``, so the ``apb_*`` ports count their shift budgets from the ``pclk`` tree and the rest from the ``clk`` tree. It holds both resets released and has no hold check on the functional paths from the ``pclk`` tree into the ``clk`` tree, which end only on inputs that ``scan_en`` blocks (scripts/check_shift_capture.tcl). The chains are stitched by location at placement and again in the order of the clock trees once they are built, which keeps neighbours in a chain on one clock leaf. The final order of every chain is written to RESULTS/base/scan_chains.txt by the clock-tree stage, one line for each flop or lockup latch, and the order of placement to scan_chains_place.txt. The reset synchronizer flops are not scanned.
 
 Status
 ------

@@ -432,6 +432,12 @@ The grid is built by flow/scripts/pdn.tcl. Every layer carries a VDD and a VSS s
      - 0.544
      - 21.6
      - 5.4
+   * - M7, one pair at each east and west core edge
+     - vertical
+     - 0.544
+     - 0.544
+     - 
+     - 1.08 from each edge
    * - M8
      - horizontal
      - 1.6
@@ -451,11 +457,11 @@ The grid is built by flow/scripts/pdn.tcl. Every layer carries a VDD and a VSS s
      - 2.16
      - 0.6
 
-M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 crosses M6 at every pitch (20 rows). M6 and M8 are both horizontal and never meet, and sparse M7 straps join them. The M7 straps take about 5% of the M7 tracks, which otherwise carry signals, and p03 has 8 VDD and 9 VSS straps on M7. Over each macro the M5 straps are 2.16 um apart, which gives every M4 supply stripe of the macro about four crossings, and they continue into M6.
+M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 crosses M6 at every pitch (20 rows). M6 and M8 are both horizontal and never meet, and sparse M7 straps join them. The M7 straps take about 5% of the M7 tracks, which otherwise carry signals. The regular pitch leaves its last pair near x = 161 um, so one more pair stands 1.08 um inside each of the east and west core edges, over the outer macros of the band; the floorplan of run r05 has 10 VDD and 10 VSS straps on M7. Over each macro the M5 straps are 2.16 um apart, which gives every M4 supply stripe of the macro about four crossings, and they continue into M6.
 
 The via arrays that the grid generator builds by default break the V6 spacing rule and the wide-wire rules on V8 of the deck. The M6 to M7 connection is therefore made with a cut pitch of 0.078 um and the M8 to M9 connection with 0.114 um.
 
-The M9 straps are the supply pins of the block (17 for VDD and 17 for VSS in p03) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, drops 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core; the next worst macro drops 2.0%. By the strap positions above, the last M7 pair stands about 11 to 20 um west of that macro, which M6 alone then feeds, so the grid needs an M7 strap over each edge of the macro band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
+The M9 straps are the supply pins of the block (17 for VDD and 17 for VSS in p03) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, drops 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core; the next worst macro drops 2.0%. The regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed, so the grid now has an M7 pair over each edge of the macro band (table above). The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
 
 Clocks and timing budgets
 -------------------------
@@ -477,8 +483,16 @@ Clocks and timing budgets
      - 10,000
    * - ``shift``
      - ``tester``
-     - ``clk`` and ``apb_pclk``
+     - ``clk``
      - 10,000
+   * - ``shift``
+     - ``tester_pclk``
+     - ``apb_pclk``
+     - 10,000
+
+In ``shift`` one tester clock drives both ports in phase. It is declared on each port with the same waveform, so the registers of both trees are timed against each other as one clock, while each port group counts its budget from the tree that clocks it. The ``pclk`` tree is about 280 ps shorter than the ``clk`` tree (run r04), and with one clock on both ports the ``apb_prdata`` outputs, budgeted from the mean of all registers, missed output hold by 158 ps.
+
+The flow repairs timing against flow/constraints/flow.sdc, which reads func.sdc and lifts its case analysis of ``scan_mode``. The resizer leaves nets behind a constant alone, so under ``scan_mode`` = 0 the reset bypass, which is live in the test modes, kept a two-input gate driving 37 loads at 634 ps of slew (run r04). Sign-off reads func.sdc and shift.sdc as committed.
 
 Setup is timed at the SS corner (0.63 V, 100 C) and hold at SS and FF (0.77 V). Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes. On-chip variation is 5% early and late on every cell and net. The register-file model has only a typical view and carries twice that derate (10%). Every figure that rests on that model is an estimate.
 
@@ -522,7 +536,7 @@ Input and output delays count from the mean clock arrival at the registers of th
      - 588
      - 1,176 - 588 - 35 = 553
      - wire to the first or from the last flop of a chain
-   * - every port in ``shift``
+   * - every port in ``shift``, ``apb_*`` from ``tester_pclk`` and the rest from ``tester``
      - 4,000
      - 5,965
      - scan shift
@@ -573,10 +587,12 @@ Every crossing and raw reset is bounded by ``set_max_delay -ignore_clock_latency
      - next scan flop
      - scan data only, nothing in ``func``
 
+In ``shift`` the tester holds ``rst_n`` and ``apb_presetn`` released, which shift.sdc states by case analysis, so the reset pins, joined straight to the ports by the bypass, have no recovery or removal check there. The paths from the ``pclk`` tree into the ``clk`` tree, the handshake request into its first synchronizer stage and the held word into the ``clk`` registers, keep the bound of ``func`` and have no hold check in ``shift``. Every endpoint of them is the functional input of a scan flop or the enable of a clock gate, and ``scan_en`` = 1 makes each of those cells ignore that input: the flop takes its scan input and the gate is open. scripts/check_shift_capture.tcl proves it on the netlist, endpoint by endpoint, from the logic value of each cell's scan enable under shift.sdc and from the cell's Liberty function evaluated for every input value. With one tester clock these paths would otherwise miss hold by up to 230 ps across the 280 ps between the trees (run r04).
+
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. The stage still gives the trunk nets a rule of twice the default width and spacing, but flow/scripts/global_route_setup.tcl takes it off again, so every clock net is routed on the default rule. With the rule, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes).
+The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 10 ps for hold; with 5 ps, hold missed by 0.44 ps at FF after extraction (run r04). Every clock net is routed on the default rule. With trunks at twice the default width and spacing, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes); without the rule, run r04 routed clean.
 
 Scan
 ----
@@ -614,6 +630,9 @@ The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of
    * - scripts/scan_shift.py
      - ``make checks``
      - a shift simulation through every chain of the netlist
+   * - scripts/check_shift_capture.tcl
+     - ``make checks``
+     - that every endpoint of shift.sdc's hold exceptions ignores its input while ``scan_en`` is 1 (see Crossings)
    * - scripts/reset_xcheck.sh
      - ``make checks``
      - a four-state simulation (Icarus) in which no control output is unknown after reset

@@ -167,7 +167,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the clock-tree database of run r02 (chains in clock-tree order), at commit 04bc32a.
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the clock-tree database of run r05 (chains in clock-tree order), at commit 11a8ca7, and every planted fault was caught.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +188,9 @@ Project checks on planted faults
    * - scripts/reset_xcheck.sh
      - the S4 clock gate's enable left without reset (reset_faults.py stall_gate)
      - caught: ``FAIL clock gates: 285 edges with an unknown enable``
+   * - scripts/check_shift_capture.tcl
+     - ``scan_en`` held at 0 in place of shift.sdc's 1
+     - caught: ``FAIL u_update.u1_write_parity[8]$_DFF_P_/D: u_update.u1_write_parity[8]$_DFF_P_/SE is '0' in shift mode, not 1``
    * - flow/scripts/core_size.tcl
      - a utilization target of 50% against the fixed outline
      - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
