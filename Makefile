@@ -30,7 +30,7 @@ ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/global_route_setup.tcl flow/scripts/global_route_check.tcl flow/scripts/congestion_image.tcl
 GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/layer_rc.tcl flow/scripts/final_timing.tcl
-ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl
+ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 
 # A stage runs again only when the hash of its inputs' contents differs
 # from its stamp. File dates play no part, and the names enter the hash
@@ -134,14 +134,32 @@ do-gds:
 # repaired or passed on unchanged. Unchanged, the routed database's final
 # report, parasitics and GDS are copied over as they are.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco
+ECO_NO_ACCESS := $(ECO_RESULTS)/eco_no_access.txt
+# A detailed route that stops with DRT-1231 (a pin without an access point)
+# is run again, in a new session, with that pin's net stripped of its wires
+# too, up to ECO_ROUTE_ROUNDS times (flow/scripts/eco_route.tcl).
+ECO_ROUTE_ROUNDS := 6
 do-eco:
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco $(FLOW_WORK)/reports/asap7/jubbah_itp/eco
+	rm -f $(LOGS)/7_eco*.log
 	mkdir -p $(ECO_RESULTS)
 	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
 		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(RESULTS)/6_final.sdc ECO_RESULTS=$(ECO_RESULTS)
 	if [ -f $(ECO_RESULTS)/unchanged ]; then \
 		cp $(RESULTS)/6_final.* $(ECO_RESULTS)/; \
 	else \
+		round=1; \
+		until $(call ORFS_RUN,flow/scripts/eco_route.tcl,7_eco_route_$$round) \
+				ECO_RESULTS=$(ECO_RESULTS) ECO_NO_ACCESS=$(ECO_NO_ACCESS); do \
+			pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+				$(LOGS)/7_eco_route_$$round.log); \
+			if [ -z "$$pin" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ] || grep -qxF "$$pin" $(ECO_NO_ACCESS) 2>/dev/null; then \
+				echo "ECO route failed in round $$round: see $(LOGS)/7_eco_route_$$round.log"; exit 1; \
+			fi; \
+			echo "$$pin" >> $(ECO_NO_ACCESS); \
+			echo "ECO route round $$round stopped on $$pin (DRT-1231); its net is routed again"; \
+			round=$$((round + 1)); \
+		done; \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	fi
 

@@ -1,11 +1,10 @@
 include = "signoff/jubbah_itp.limits.toml"
 design = "design.json"
 
-# The hand-off design is the ECO variant once the ECO stage runs through. Its
-# reroute stopped with DRT-1231 in run r04, so the routed database before the
-# ECO (base) is judged until then; "-D variant=eco" judges the ECO variant.
+# The hand-off design is the ECO variant; "-D variant=base" judges the routed
+# database before the ECO.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/synth/jubbah_itp.synth.v"
@@ -68,11 +67,8 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each raw reset is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets static while it shifts"
+# In shift mode the tester holds both resets released, and shift.sdc says so
+# by case analysis, so there they cross nothing.
 
 # handshake of the register word
 

@@ -91,6 +91,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+if {[llength $changed] == 0} {
+  utl::error FLW 513 "the repairs changed no cell, and misses remain"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -108,29 +111,6 @@ foreach inst $changed {
     }
   }
 }
-# A cell on a rerouted net gets its pin access computed again, and a pin
-# whose net kept its old wire can then be left without an access point
-# (DRT-1231, three times on one scan flop's SE pin in run r04). Every net
-# of such a cell is therefore routed again too.
-set cells [dict create]
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    dict set cells [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-set more 0
-dict for {name inst} $cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-        && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr more
-    }
-  }
-}
-utl::info FLW 508 "$more more nets on the cells of the rerouted nets"
-
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -140,37 +120,7 @@ dict for {name net} $touched {
 utl::info FLW 504 "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $output/eco_congestion.rpt
 
-# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin
-# without an access point) on nets it did not touch: in run r04 it stopped
-# four times on one scan flop's SE pin, whatever nets were routed again. If
-# it stops, every signal wire is destroyed and the router runs again on the
-# kept global-route guides.
-if {[catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  utl::warn FLW 509 "detailed route stopped ($message); every signal net is routed again on its guides"
-  set all 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr all
-    }
-  }
-  utl::info FLW 510 "$all signal nets to route again"
-  detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-if {![design_is_routed]} {
-  utl::error FLW 505 "nets are left unrouted after the ECO"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# timing on estimates for the rerouted nets, until the final report extracts
-estimate_parasitics -global_routing
-report_slack_summary $output/eco_slack_after.rpt
-utl::info FLW 506 "after the ECO, estimated: [misses]"
-write_results $output
+# The detailed route runs in sessions of its own (flow/scripts/eco_route.tcl),
+# so that it can be run again on this database.
+write_db $output/eco_groute.odb
+write_sdc -no_timestamp $output/eco_groute.sdc
