@@ -145,6 +145,7 @@ do-eco:
 	mkdir -p $(ECO_RESULTS)
 	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
 		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(RESULTS)/6_final.sdc ECO_RESULTS=$(ECO_RESULTS)
+	cp $(RESULTS)/scan_chains*.txt $(ECO_RESULTS)/
 	if [ -f $(ECO_RESULTS)/unchanged ]; then \
 		cp $(RESULTS)/6_final.* $(ECO_RESULTS)/; \
 	else \

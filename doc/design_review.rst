@@ -54,12 +54,12 @@ Plan review
      - S2, S3 and S4 as first drawn had slacks about 300 ps apart.
      - Serious
      - S2 ends with partial compares and parity terms, S3 forms the hit and the longest match, S4 the three-way choice.
-     - Run r04 after routing (extracted): S2 541.3, S3 589.1, S4 544.7 ps, spread 47.8 ps: passes (scripts/check_targets.tcl)
+     - Run r05 after the ECO (extracted): S2 567.0, S3 571.1, S4 494.1 ps, spread 77.0 ps: passes (scripts/check_targets.tcl). Run r04 gave a spread of 47.8 ps
    * - R9
      - A grid without M7 straps dropped about 9% against 3%.
      - Serious
      - Sparse M7 straps join M6 to M8, with widened cut pitches.
-     - Sign-off ir check on run r04: 4.72% on VDD and 5.39% on VSS against 3%: fails. The worst point is the macro at the east edge of the core, 11 to 20 um beyond the last M7 strap pair; the next worst macro drops 2.0%
+     - Sign-off ir check on run r05: 1.99% on VDD and 2.41% on VSS against 3%: passes, with an M7 strap pair added at each east and west core edge. Run r04 failed with 4.72% and 5.39% at the macro flush with the east edge, 11 to 20 um beyond the last M7 pair
    * - R10
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported

@@ -85,9 +85,9 @@ The spans of each group are given in the plan (Floorplan, Pins). Signals inside 
 Supply and IR drop
 ------------------
 
-The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid, 1.6 um wide, 17 of each net at a pitch of 10.8 um, alternating 3.2 um apart from x = 6.22 um (``VSS``) and x = 9.42 um (``VDD``). They run the height of the core. The chip grid must connect to every strap, because the block's drop is analysed with all of them as ideal feed points.
+The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid, 1.6 um wide, 16 of ``VDD`` and 17 of ``VSS`` (run r05) at a pitch of 10.8 um, alternating 3.2 um apart from x = 6.22 um (``VSS``) and x = 9.42 um (``VDD``). They run the height of the core. The chip grid must connect to every strap, because the block's drop is analysed with all of them as ideal feed points.
 
-The specification allows 3% static drop on each rail. The drops of the chip grid and of the block grid add, and the limit is divided between the levels. The block is held to the full 3% from its own M9 pins, and the chip grid may use no more than 3% less the block's measured figure from the bumps to these pins. The block's own figure is 4.72% on VDD and 5.39% on VSS in run r04, computed at the typical corner (0.70 V) with each macro counted at 2.5 mW because the macro models carry no power, so it is an estimate, and over the limit.
+The specification allows 3% static drop on each rail. The drops of the chip grid and of the block grid add, and the limit is divided between the levels. The block is held to the full 3% from its own M9 pins, and the chip grid may use no more than 3% less the block's measured figure from the bumps to these pins. The block's own figure is 1.99% on VDD and 2.41% on VSS in run r05, computed at the typical corner (0.70 V) with each macro counted at 2.5 mW because the macro models carry no power, so it is an estimate. That leaves the chip grid 1.01% on VDD and 0.59% on VSS.
 
 Clocks and resets
 -----------------
@@ -108,7 +108,7 @@ Clocks and resets
    * - ``clk`` and ``apb_pclk`` in ``shift``
      - one tester clock at 100 MHz on both ports, in phase
 
-Both resets are synchronized inside the block, and the chip needs no synchronizer of its own. Either reset may be used alone. What each does to the other domain, and how the ports behave around a reset, is defined in the interface specification (doc/interface.rst), and so are the rules that the fetch unit and the back end must keep. Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must be balanced to that point, the block's own insertion delay included. Status, below, gives it for run r04.
+Both resets are synchronized inside the block, and the chip needs no synchronizer of its own. Either reset may be used alone. What each does to the other domain, and how the ports behave around a reset, is defined in the interface specification (doc/interface.rst), and so are the rules that the fetch unit and the back end must keep. Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must be balanced to that point, the block's own insertion delay included. Status, below, gives it for run r05.
 
 Port budgets
 ------------
@@ -159,4 +159,4 @@ Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` 
 Status
 ------
 
-The block is not signed off. The RTL is frozen and the outline fixed. Run r04 is the first routed database and GDS (runs/r04-first-routed-database.rst). On it the clk tree has a mean insertion delay of 338.2 ps at SS, 249.5 ps at TT and 200.8 ps at FF, as the sign-off command measures it; the chip's clock tree must allow for it. The block's static drop is 4.72% on VDD and 5.39% on VSS from its own M9 pins, over the 3% that the specification allows for the whole path, so the block leaves the chip grid nothing yet. The views of ``make views`` read the ECO variant, whose reroute stopped, and have not been written. Every open item of the sign-off stands in signoff/pending with its cause.
+The block is signed off: ``signoff run signoff/jubbah_itp.toml`` gave SIGNOFF PASS on run r05 (runs/r05-signed-off.rst), the ECO variant, in both modes at SS, TT and FF, and the project's own checks pass on it. On it the clk tree has a mean insertion delay of 316.9 ps at SS, 231.9 ps at TT and 184.2 ps at FF, as the sign-off command measures it; the chip's clock tree must allow for it. The ``pclk`` tree's mean is 62.9 ps at SS. ``make views`` writes the hand-off views from the ECO variant. The RTL is frozen and the outline fixed. signoff/pending holds one row of the project's own, on the locked cell ceiling.

@@ -461,7 +461,7 @@ M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 c
 
 The via arrays that the grid generator builds by default break the V6 spacing rule and the wide-wire rules on V8 of the deck. The M6 to M7 connection is therefore made with a cut pitch of 0.078 um and the M8 to M9 connection with 0.114 um.
 
-The M9 straps are the supply pins of the block (17 for VDD and 17 for VSS in p03) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, drops 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core; the next worst macro drops 2.0%. The regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed, so the grid now has an M7 pair over each edge of the macro band (table above). The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
+The M9 straps are the supply pins of the block (16 for VDD and 17 for VSS in run r05) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, dropped 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core: the regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed. With an M7 pair over each edge of the macro band (table above), run r05 drops 1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro near the middle of the band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
 
 Clocks and timing budgets
 -------------------------
@@ -548,7 +548,7 @@ The scan ports carry nothing in ``func``. Half the core cycle on each side keeps
 Macro read and the stages after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model gives a read delay of 218 ps from ``rclk`` and a setup and a hold of 50 ps on the address and enable pins. With the late derate of 10% the read takes 240 ps. S2 therefore starts 240 ps after the macro clock and has 1,176 - 240 - 35 = 901 ps, plus the time by which the macro clock runs early (below), for the wire to the channel, the partial compares, the parity terms and the setup of its registers. S3 and S4 begin at a register and have the full cycle less uncertainty. The worst setup slacks of S2, S3 and S4 must lie within 100 ps of each other after routing. At six tables the placement p02 gave 758.8, 506.6 and 415.9 ps (343 ps apart), and the RTL then moved work from S3 and S4 into S2. The balance at eight tables has not been measured yet.
+The model gives a read delay of 218 ps from ``rclk`` and a setup and a hold of 50 ps on the address and enable pins. With the late derate of 10% the read takes 240 ps. S2 therefore starts 240 ps after the macro clock and has 1,176 - 240 - 35 = 901 ps, plus the time by which the macro clock runs early (below), for the wire to the channel, the partial compares, the parity terms and the setup of its registers. S3 and S4 begin at a register and have the full cycle less uncertainty. The worst setup slacks of S2, S3 and S4 must lie within 100 ps of each other after routing. At six tables the placement p02 gave 758.8, 506.6 and 415.9 ps (343 ps apart), and the RTL then moved work from S3 and S4 into S2. At eight tables, after routing and the ECO of run r05, they are 567.0, 571.1 and 494.1 ps (77.0 ps apart).
 
 The macro clock pins are taken off the clock nets before the tree is built, because the tree builder would give them a tree of their own that runs well ahead of the registers. Each macro then gets its own buffer, fed from the register tree two levels above the leaf nearest to its pins (MACRO_CLOCK_LEVELS). The macros are clocked about one buffer ahead of their registers. S1 gives up that buffer delay to S2, and the address and enable pins gain it as hold margin.
 
@@ -604,6 +604,11 @@ The chains are stitched after global placement by flow/scripts/scan_stitch.tcl. 
 The ``pclk`` flops of a slice are gathered into one run, inserted after the ``clk`` flop nearest to them. Every chain thus starts and ends on ``clk``, like its ports. At each change of clock tree a lockup latch (DLLx1_ASAP7_75t_L) is inserted, clocked by the launching flop's clock and open while that clock is low. It holds the bit across the skew between the two trees. In ``shift`` both clock ports are driven from one tester clock in phase. At eight tables the floorplan counts 9,815 flops with a scan twin, about 1,227 for each chain.
 
 Stitched by location alone, most neighbours in a chain sit on different leaves of the clock tree. The skew between leaves and the on-chip variation of their unshared branches made nearly every scan input miss hold at FF: on the p04 netlist 9,824 endpoints failed and hold repair took 8,761 buffers (run c01). Once the trees are built, flow/scripts/scan_restitch.tcl therefore stitches the chains again. It walks each tree depth first from its port, taking at every net the load nearest to the last flop taken, so the flops of one leaf follow each other and the next leaf is mostly a sibling under the same buffer. The ``clk`` walk is cut into eight chains of equal count. The ``pclk`` walk stays one run between two lockup latches, in the chain that holds the ``clk`` flop nearest to it, and that chain takes as many fewer ``clk`` flops. The port buffers, the rule on synchronizer first stages and the 5% balance (FLW 930) are as before. The order of placement is kept as scan_chains_place.txt and the new one replaces scan_chains.txt. In run r02, on the same placed netlist, the new order left 610 failing endpoints and 1,207 hold buffers.
+
+ECO
+---
+
+After the GDS, flow/scripts/eco.tcl reads the routed database with its extracted parasitics at both corners. If setup, hold, slew, capacitance or fanout misses remain, it repairs them with the resizer (design rules first, then setup and hold at the flow's margins), legalizes the new and resized cells with every other cell locked, strips the wires of each net on a changed cell and routes those nets globally again. The detailed route then runs in a session of its own (flow/scripts/eco_route.tcl). On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch; in run r05 it did so on the SE pin of an unchanged scan flop with no new cell within 2 um. The Makefile then runs the route again in a new session with that pin's net stripped of its wires too, up to six rounds, and the stage fails if the router leaves any violation. The ECO variant (RESULTS/eco) is the hand-off design. With no misses, the routed database is passed on unchanged.
 
 Sign-off
 --------

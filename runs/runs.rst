@@ -127,3 +127,14 @@ One row for each run that decided something. Slack figures are at the SS corner 
      - 37,284
      - 6,395.7
      - r04-first-routed-database.rst
+   * - r05
+     - frozen RTL, full rebuild at commit 11a8ca7 (edge M7 pairs, flow SDC with ``scan_mode`` free, no trunk rule, 10 ps hold margin); ECO at commit 48020c7
+     - routed database, ECO (two route rounds, DRT-1231 in the first) and GDS; sign-off in both modes
+     - +21.2 (ECO, extracted)
+     - 0.0
+     - +4.5 (FF, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 38,081
+     - 6,444.5
+     - r05-signed-off.rst
