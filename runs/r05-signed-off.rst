@@ -11,7 +11,7 @@ Every stage rebuilt from the frozen RTL in an empty build folder at eight thread
 
 .. image:: img/r05-routed.png
 
-The picture is drawn by ``make routed-image`` from the ECO variant's 6_final.odb, without the standard cells, and reduced to 1,400 pixels wide: M9 straps upright, M8 straps across, the ten macros in the band and the pins on all four edges. The two new M7 pairs stand over the outer macros at both ends of the band.
+The picture is drawn by ``make routed-image`` from the ECO variant's 6_final.odb, without the standard cells, and reduced to 1,400 pixels wide: M9 straps upright, M8 straps across, the ten macros in the band and the pins on all four edges.
 
 Stages
 ------
@@ -54,12 +54,12 @@ Detailed route:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 01:49:23, elapsed time = 00:14:59, memory = 7228.96 (MB), peak = 8380.53 (MB)
 
-Without the trunk rule and with the machine to itself, detailed routing took 15 minutes, against 52 in r04.
+Without the trunk rule, detailed routing took 15 minutes, against 52 in r04, part of which shared the machine with r02.
 
 Routed database before the ECO
 ------------------------------
 
-The flow's final report (build/flow/reports/asap7/jubbah_itp/base/6_final_slack.rpt, its own extraction read for each corner) left one hold miss, on ``scan_in[6]`` into the first flop of its chain, whose leaf runs 54 ps after the mean arrival:
+The flow's final report (build/flow/reports/asap7/jubbah_itp/base/6_final_slack.rpt, its own extraction read for each corner) left one hold miss, on ``scan_in[6]`` into the first flop of its chain, whose clock arrives 54 ps after the input delay's reference point (339.2 against 285.1 ps):
 
 .. code-block:: text
 
@@ -67,7 +67,7 @@ The flow's final report (build/flow/reports/asap7/jubbah_itp/base/6_final_slack.
    slow          2.8          0.0       -3.5         -3.5
    fast        265.4          0.0        0.3          0.0
 
-``signoff run signoff/jubbah_itp.toml -j 6 -D variant=base`` on this database (commit 11a8ca7, with its own extraction) passed slack on both modes at every corner, with setup +2.755 ps at SS and hold +2.716 ps at FF, and passed electrical (no pin over a limit), ir (1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro, against 5.39% at the east macro in r04) and every other check, except that the slack, electrical and ir rows of signoff/pending no longer matched a miss and that the shift-mode reset entry under [[crossing]] matched nothing once shift.sdc held both resets. The rows and the entry were removed.
+``signoff run signoff/jubbah_itp.toml -j 6 -D variant=base`` on this database (the configuration of commit 11a8ca7, with its own extraction) passed slack on both modes at every corner, with setup +2.755 ps at SS and hold +2.716 ps at FF, and passed electrical (no pin over a limit), ir (1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro, against 5.39% at the east macro in r04) and every other check, except that the slack, electrical and ir rows of signoff/pending no longer matched a miss and that the shift-mode reset entry under [[crossing]] matched nothing once shift.sdc held both resets. The rows and the entry were removed.
 
 ECO
 ---
@@ -90,7 +90,7 @@ ECO
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 00:29:33, elapsed time = 00:04:12, memory = 7097.94 (MB), peak = 8056.09 (MB)
 
-The flop whose SE pin lost its access point is unchanged, and no new cell lies within 2 um of it (read from the database after the ECO's placement). The same DRT-1231 came back when the ECO database was routed in a fresh session; with the net of that pin, a leaf of the scan enable tree, stripped of its wires, the route passed. A first version that padded the new cells by one site still stopped on the same pin, and one that stripped every signal wire in the session that had stopped ended with 496 violations that did not fall; neither stayed in.
+The flop whose SE pin lost its access point is unchanged, and no new cell lies within 2 um of it in its own row or the rows above and below (read from the database after the ECO's placement). The same DRT-1231 came back when the ECO database was routed in a fresh session; with the net of that pin, a leaf of the scan enable tree, stripped of its wires, the route passed. A first version that padded the new cells by one site still stopped on the same pin, and one that stripped every signal wire in the session that had stopped ended with 496 violations that did not fall; neither stayed in.
 
 The ECO variant's final report (build/flow/reports/asap7/jubbah_itp/eco/6_final_slack.rpt):
 
