@@ -183,3 +183,29 @@ Project checks
    reset xcheck: 0 failure(s)
 
 The scan shift in that first ``make checks`` failed: ``FAIL scan shift: missing input .../eco/scan_chains.txt``, because the ECO stage did not copy the chain order beside its database. The ECO stage now copies it; copied by the same command, ``python3 scripts/scan_shift.py`` on the ECO variant passed all eight chains (1,226 and 1,227 flops, 0 bits wrong). ``make checks-selftest`` on r05's clock-tree database caught every planted fault (doc/verification.rst).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 2f35f36 with an empty build folder rebuilt every stage, ran the ECO (the same DRT-1231 in its first route round, clean in the second), wrote the views, ran the sign-off command and the project checks, and ended with exit status 0 after 5,060 s:
+
+.. code-block:: text
+
+   synth: 42 s
+   floorplan: 110 s
+   place: 494 s
+   cts: 298 s
+   route: 1639 s
+   gds: 281 s
+   ECO route round 1 stopped on u_history.hist_checkpoint\[899\]$_DFF_P_/SE (DRT-1231); its net is routed again
+   eco: 1215 s
+   SIGNOFF PASS jubbah_itp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   0 target(s) missed
+   scan shift: 8 of 8 chains pass on .../eco/6_final.odb
+   PASS check_shift_capture
+   reset xcheck: 0 failure(s)
+
+Its placed, clock-tree and final ECO databases are byte for byte those of r05, and the sign-off figures are the same. The two GDS files differ in their bytes and were not compared as layouts.
+
+``.ci/run`` in another fresh clone of commit 2f35f36, with an empty HOME and the flow at four threads (MAKEFLAGS=NUM_CORES=4, beside the rebuild), passed in 862 s.
+
