@@ -64,7 +64,7 @@ Plan review
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported
      - Not changed: the limit is a ceiling. The table count steers the size, and each run reports placed cells against 48,000.
-     - Runs s01 and p03: 36,309 synthesized and 35,819 placed cells at eight tables
+     - Runs s01 and p03: 36,309 synthesized and 35,819 placed cells at eight tables. At freeze the limit is 48,000, so the size check allows 72,000 synthesized cells against the frozen netlist's 34,226 (run r05)
    * - R11
      - At eight tagged tables the macro row is wider than the core.
      - Minor

@@ -38,7 +38,7 @@ Parameters
      - 4, 8, 16
      - 4, 16
 
-The design count is 8. The first synthesis (run s01) gave 32,529 cells at six tagged tables and 36,309 at eight, and eight comes nearest the estimate of 48,000 placed cells.
+The design count is 8. The first synthesis (run s01) gave 32,529 cells at six tagged tables and 36,309 at eight, and eight comes nearest the first estimate of 48,000 placed cells. At freeze the estimate is corrected to the measured size at eight tagged tables: about 34,000 synthesized cells (34,226) and 38,000 placed cells (38,081 after the ECO, run r05). Nothing was padded or cut to meet either figure. The cell limit of the sign-off configuration is 48,000, so its size check allows 72,000 synthesized cells.
 
 Notation
 --------
