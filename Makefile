@@ -25,11 +25,11 @@ PLACE_INPUTS := $(STAMPS)/floorplan $(FLOW_FILES) $(wildcard flow/scripts/scan_s
 	scripts/check_place_reports.py scripts/check_floorplan.tcl
 BACKEND_FILES := flow/backend.mk flow/scripts/clock_report.tcl
 CTS_INPUTS := $(STAMPS)/place $(FLOW_FILES) $(BACKEND_FILES) \
-	flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl
+	flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/scan_restitch.tcl
 ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/global_route_setup.tcl flow/scripts/global_route_check.tcl flow/scripts/congestion_image.tcl
 GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
-	flow/scripts/layer_rc.tcl flow/scripts/final_timing.tcl
+	flow/scripts/layer_rc.tcl flow/scripts/final_timing.tcl flow/scripts/final_timing_session.tcl
 ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl flow/scripts/eco_route.tcl
 
 # A stage runs again only when the hash of its inputs' contents differs
@@ -144,10 +144,12 @@ do-eco:
 	rm -f $(LOGS)/7_eco*.log
 	mkdir -p $(ECO_RESULTS)
 	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
-		ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(RESULTS)/6_final.sdc ECO_RESULTS=$(ECO_RESULTS)
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_RESULTS=$(ECO_RESULTS)
 	cp $(RESULTS)/scan_chains*.txt $(ECO_RESULTS)/
 	if [ -f $(ECO_RESULTS)/unchanged ]; then \
 		cp $(RESULTS)/6_final.* $(ECO_RESULTS)/; \
+		mkdir -p $(FLOW_WORK)/reports/asap7/jubbah_itp/eco; \
+		cp $(REPORTS)/6_final_* $(FLOW_WORK)/reports/asap7/jubbah_itp/eco/; \
 	else \
 		round=1; \
 		until $(call ORFS_RUN,flow/scripts/eco_route.tcl,7_eco_route_$$round) \
@@ -204,6 +206,32 @@ views: eco
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
 	ls -l $(VIEWS_DIR)
+
+# the flow's worst endpoints against a sign-off run's, per mode and corner,
+# with the flow's parasitics; CORRELATION_ORDER=written reads the database's
+# written SDC before the SPEF, as the flow's reports did up to run r05
+CORRELATION_DB ?= $(ECO_RESULTS)/6_final.odb
+CORRELATION_SIGNOFF ?= $(CURDIR)/build/signoff/jubbah_itp
+CORRELATION_ORDER ?= committed
+CORRELATION_WORK ?= $(CURDIR)/build/checks/correlation/$(CORRELATION_ORDER)
+CORRELATION_VIEWS = $(if $(filter written,$(CORRELATION_ORDER)),func/SS func/FF,func/SS func/TT func/FF shift/SS shift/TT shift/FF)
+.PHONY: correlation
+correlation:
+	rm -rf $(CORRELATION_WORK)
+	mkdir -p $(CORRELATION_WORK)
+	for view in $(CORRELATION_VIEWS); do \
+		mode=$${view%/*}; corner=$${view#*/}; \
+		if [ $(CORRELATION_ORDER) = written ]; then sdc=$(dir $(CORRELATION_DB))6_final.sdc; \
+		elif [ $$mode = func ]; then sdc=$(CURDIR)/flow/constraints/flow.sdc; \
+		else sdc=$(CURDIR)/flow/constraints/shift.sdc; fi; \
+		FLOW_CONSTRAINTS_DIR=$(CURDIR)/flow/constraints scripts/timing_correlation.tcl $(CORRELATION_DB) \
+			$(dir $(CORRELATION_DB))6_final.spef $$sdc $$corner $(CORRELATION_ORDER) \
+			$(CORRELATION_WORK)/$${mode}_$$corner.tsv > $(CORRELATION_WORK)/$${mode}_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { echo "FAIL correlation: a timing session failed, see $(CORRELATION_WORK)"; exit 1; }
+	python3 scripts/timing_correlation.py $(CORRELATION_WORK) $(CORRELATION_SIGNOFF) \
+		--views $(CORRELATION_VIEWS) | tee $(CORRELATION_WORK)/correlation.txt
 
 # picture of the routed hand-off design for the run records
 .PHONY: routed-image

@@ -15,8 +15,10 @@ export PORT_ADVANCE_PS = 35
 # The floorplan's repair also reads SETUP_SLACK_MARGIN, so the margins of the
 # later repairs go under names of their own and the hooks pass them on (ps).
 export REPAIR_SETUP_MARGIN = 10
-# Hold at 5 ps left -0.44 ps at FF after extraction (run r04).
-export REPAIR_HOLD_MARGIN = 10
+# Hold at 5 ps left -0.44 ps at FF on two endpoints after extraction (run
+# r04), which the ECO now repairs on sign-off's own view. At 10 ps run r05
+# spent 2,073 hold buffers before the ECO.
+export REPAIR_HOLD_MARGIN = 5
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_setup.tcl

@@ -3,8 +3,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] clock_report.tcl]
 source /opt/signoff/sdc.tcl
 read_db $::env(ECO_ODB)
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The committed SDC is read after the extracted parasitics, so that the port
+# budgets count from the register nearest the mean arrival of the routed
+# tree, as in sign-off; the written SDC of the routed database holds the
+# register chosen on placement parasitics. The parasitics are read again for
+# the loads that the SDC sets.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -74,8 +84,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # modes. scan_en keeps its case analysis: its tree was built in the
 # clock-tree stage.
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+
+# With both corners loaded the SDC counts the port budgets from one register
+# for both, which put this session's port paths 1.2 ps off sign-off's at SS
+# (run r05); register paths agree exactly. The ECO therefore repairs what
+# sign-off would fail with 2 ps to spare, not to the earlier stages' margins.
+set eco_margin 2
+repair_timing -setup -setup_margin $eco_margin -verbose
+repair_timing -hold -hold_margin $eco_margin -verbose
 
 # legalize the changed cells alone
 set changed {}

@@ -1,17 +1,29 @@
-source [file join [file dirname [info script]] clock_report.tcl]
-source /opt/signoff/sdc.tcl
-
-# The stock report reads the parasitics once for all corners, which leaves
-# fast-corner hold a few ps off. Each corner reads the file again.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# The final report's session holds the SDC written at the clock-tree stage,
+# whose port budgets count from the register that was nearest the mean clock
+# arrival on placement parasitics. On the routed tree that register arrived
+# 32 ps early at SS (run r05), which moved every port path's slack. The
+# reports therefore come from sessions of their own, which read the committed
+# SDC after the extracted parasitics, as sign-off does. Slack is reported
+# from one session for each corner, because with both corners loaded the SDC
+# picks one register for both, 1.2 ps off the mean at SS.
+set session [file join [file dirname [info script]] final_timing_session.tcl]
+set corners $::env(CORNERS)
+exec openroad -no_splash -exit -threads $::env(NUM_CORES) $session >@ stdout 2>@ stderr
+foreach corner $corners {
+  set ::env(CORNERS) $corner
+  exec openroad -no_splash -exit -threads $::env(NUM_CORES) $session >@ stdout 2>@ stderr
 }
+set ::env(CORNERS) $corners
 
-report_slack_summary $::env(REPORTS_DIR)/6_final_slack.rpt
-report_clock_trees $::env(REPORTS_DIR)/6_final_clock_tree.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/6_final_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/6_final_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $::env(REPORTS_DIR)/6_final_design_rules.rpt
+# one slack summary of the corners
+set summary [open $::env(REPORTS_DIR)/6_final_slack.rpt w]
+foreach corner $corners {
+  set part [open $::env(REPORTS_DIR)/6_final_slack_$corner.rpt r]
+  set lines [split [string trim [read $part]] \n]
+  close $part
+  if {$corner eq [lindex $corners 0]} {
+    puts $summary [lindex $lines 0]
+  }
+  puts $summary [lindex $lines 1]
+}
+close $summary

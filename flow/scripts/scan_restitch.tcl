@@ -113,13 +113,13 @@ proc restitch_last_not_first_stage {run} {
 }
 
 # chains and flops as the placement stitched them
-set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
-set listing [open $chain_file r]
+set place_file [file join $::env(RESULTS_DIR) scan_chains_place.txt]
+set listing [open $place_file r]
 set placed_flops 0
 set placed_lockups {}
 while {[gets $listing line] >= 0} {
   if {[llength $line] != 5} {
-    utl::error FLW 923 "$chain_file: cannot read '$line'"
+    utl::error FLW 923 "$place_file: cannot read '$line'"
   }
   lassign $line chain position kind name root
   if {$kind eq "flop"} {
@@ -127,11 +127,11 @@ while {[gets $listing line] >= 0} {
   } elseif {$kind eq "lockup"} {
     lappend placed_lockups $name
   } else {
-    utl::error FLW 923 "$chain_file: cannot read '$line'"
+    utl::error FLW 923 "$place_file: cannot read '$line'"
   }
 }
 close $listing
-file copy -force $chain_file [file join $::env(RESULTS_DIR) scan_chains_place.txt]
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 set core_order [restitch_tree clk]
 set other_order [restitch_tree apb_pclk]

@@ -151,7 +151,9 @@ proc port_buffer {port name near} {
 }
 
 # stitch
-set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+# The order goes to a file of its own, which the clock-tree stage reads
+# whenever it runs again; scan_chains.txt then holds the current order.
+set chain_file [file join $::env(RESULTS_DIR) scan_chains_place.txt]
 set listing [open $chain_file w]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set lengths {}
@@ -206,6 +208,7 @@ for {set c 0} {$c < $chains} {incr c} {
     lappend lengths [llength [lindex $order $c]]
 }
 close $listing
+file copy -force $chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
