@@ -181,6 +181,7 @@ checks:
 	python3 scripts/scan_shift.py $(CHECK_DB) || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
+	python3 scripts/check_views.py $(VIEWS_DIR) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 checks-selftest:

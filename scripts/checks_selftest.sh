@@ -48,5 +48,23 @@ done
 "$project/scripts/check_shift_capture.tcl" "$database" 0 > "$work/shift_capture.log" 2>&1
 expect "check_shift_capture with scan_en at 0" "^FAIL .*/SE is '0' in shift mode" "$work/shift_capture.log" $?
 
-echo "$((5 - failures)) passed, $failures failed"
+# hand-off views with one LEF pin moved, and one setup arc taken out of the slow model
+views=$project/build/views
+for fault in lef_pin liberty_arc; do
+  python3 "$project/tests/cases/view_faults.py" $fault "$views" "$work/views_$fault" > "$work/${fault}_case.log" 2>&1
+done
+python3 "$project/scripts/check_views.py" "$work/views_lef_pin" "$database" "$(dirname "$database")/6_final.spef" \
+  --only lef --work "$work/views_lef_pin_run" > "$work/check_views_lef_pin.log" 2>&1
+expect "check_views on a moved LEF pin" '^FAIL lef signal pins: .*res_pc\[3\] at ' "$work/check_views_lef_pin.log" $?
+python3 "$project/scripts/check_views.py" "$work/views_liberty_arc" "$database" "$(dirname "$database")/6_final.spef" \
+  --only liberty --work "$work/views_liberty_arc_run" > "$work/check_views_liberty_arc.log" 2>&1
+expect "check_views on a missing setup arc" '^FAIL liberty slow setup and hold arcs: .*fetch_stall setup' \
+  "$work/check_views_liberty_arc.log" $?
+python3 "$project/tests/cases/view_faults.py" liberty_shift "$views" "$work/views_liberty_shift" > "$work/liberty_shift_case.log" 2>&1
+python3 "$project/scripts/check_views.py" "$work/views_liberty_shift" "$database" "$(dirname "$database")/6_final.spef" \
+  --only timing --work "$work/views_liberty_shift_run" > "$work/check_views_liberty_shift.log" 2>&1
+expect "check_views on a setup arc moved by 5 ps" '^FAIL model slow fetch inputs setup: .*fetch_stall rise' \
+  "$work/check_views_liberty_shift.log" $?
+
+echo "$((8 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

@@ -15,22 +15,131 @@ if {$corner eq "slow"} {
 foreach lib $libs {
   read_liberty $lib
 }
-
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-read_spef $::env(VIEWS_SPEF)
 
 # The block's constraints with every number resolved, for the chip's own
-# timing of the block (no helper script needed to read them).
-if {$corner eq "slow"} {
+# timing of the block (no helper script needed to read them). The model is
+# timed without func.sdc's driving cells, which OpenSTA can't remove once set
+# and which move the reference pins of the port budgets. The view is therefore
+# written from the whole func.sdc by a second session of this script.
+if {[info exists ::env(VIEWS_SDC_ONLY)]} {
+  read_sdc $::env(VIEWS_SDC)
   write_sdc -no_timestamp $out/jubbah_itp.sdc
+  exit
+}
+if {$corner eq "slow"} {
+  set ::env(VIEWS_SDC_ONLY) 1
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 [info script] >@ stdout 2>@ stderr
+  unset ::env(VIEWS_SDC_ONLY)
 }
 
-# The timing model counts an input's driving cell into each of its arcs, the
-# clock's too, which would make hold at the chip level look better than it
-# is. The chip adds its own drivers, so the model is written with ideal ones.
-set_drive 0 [all_inputs]
-write_timing_model -library_name jubbah_itp_$corner -cell_name jubbah_itp $out/jubbah_itp_$corner.lib
+# The chip adds its own drivers, so the model is written with ideal ones, and
+# func.sdc is read without its set_driving_cell lines because OpenSTA keeps a
+# driving cell through set_drive 0.
+set handle [open $::env(VIEWS_SDC) r]
+set lines [split [read $handle] \n]
+close $handle
+set ideal $::env(OBJECTS_DIR)/views_${corner}_ideal.sdc
+set handle [open $ideal w]
+puts -nonewline $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+close $handle
+read_sdc $ideal
+read_spef $::env(VIEWS_SPEF)
+
+# The model can express only setup and hold, so the recovery check behind each
+# raw reset would become a setup arc to its clock. Both resets are asynchronous
+# and released through a synchronizer inside, so the model carries none.
+set_false_path -from [get_ports {rst_n apb_presetn}]
+
+# block figures
+# write_timing_model leaves out func.sdc's derates, so the arcs are moved to the
+# block's own derated figures below. An input gets its setup and hold against
+# the capture clock, an output its arrival at the SDC's load. Outputs take the
+# late arrival at SS and the early one at FF, where the chip checks hold. The
+# figures are taken first because write_timing_model can leave the output
+# nets without their parasitics for the rest of the session.
+set figures $::env(OBJECTS_DIR)/views_${corner}_figures.txt
+set handle [open $figures w]
+puts $handle "units [sta::unit_scale_abbreviation time]s [sta::unit_scale_abbreviation capacitance]F"
+foreach port [all_inputs -no_clocks] {
+  foreach side {max min} {
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1] {
+        if {![$end is_check]} {
+          error "[get_full_name $port]: path to [get_full_name [get_property $end endpoint]] ends at no setup or hold check"
+        }
+        set start [get_property [lindex [get_property $end points] 0] arrival]
+        set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set margin [sta::time_sta_ui [$end margin]]
+        set edge [dict get {^ rising v falling} [[$end target_clk_edge] transition]]
+        if {$side eq "max"} {
+          set type setup_$edge
+          set value [expr {$data - $latency + $margin}]
+        } else {
+          set type hold_$edge
+          set value [expr {$latency + $margin - $data}]
+        }
+        puts $handle [join [list [get_full_name $port] [get_full_name [get_property [$end target_clk] sources]] \
+          $type $rf $value]]
+      }
+    }
+  }
+}
+
+# outputs, all launched on the rising edge
+set side [dict get {slow max fast min} $corner]
+foreach port [all_outputs] {
+  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $side]]
+  foreach rf {rise fall} {
+    foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1] {
+      set clock [get_property $end startpoint_clock]
+      puts $handle [join [list [get_full_name $port] [get_full_name [get_property $clock sources]] \
+        rising_edge $rf [sta::time_sta_ui [$end data_arrival_time]] $load]]
+    }
+  }
+}
+close $handle
+
+set model $out/jubbah_itp_$corner.lib
+write_timing_model -library_name jubbah_itp_$corner -cell_name jubbah_itp $model
+
+# write_timing_model gives the cells' area and the supply pins as signal
+# inputs. The chip needs the footprint, and the supplies as pg_pin groups, so
+# that the cell has the netlist's ports.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set handle [open $model r]
+set text [read $handle]
+close $handle
+set edits [regsub {\n    area : [0-9.]+ *\n} $text \
+  [format "\n    area : %.4f ;\n" [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]] text]
+regexp {\n  nom_voltage *: *([0-9.]+);} $text -> voltage
+set maps ""
+set supplies 0
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  incr supplies
+  set name [$bterm getName]
+  set level [expr {$type eq "POWER" ? $voltage : 0.0}]
+  append maps "  voltage_map ($name, $level);\n"
+  incr edits [regsub "\n    pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text \
+    "\n    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : [dict get {POWER primary_power GROUND primary_ground} $type];\n    }" text]
+}
+incr edits [regsub {\n  nom_voltage[^\n]*\n} $text "&$maps" text]
+if {$edits != $supplies + 2} {
+  error "$model: not every edit was made, so the writer's format has changed"
+}
+set handle [open $model w]
+puts -nonewline $handle $text
+close $handle
+
+# derated arcs
+exec python3 [file join [file dirname [info script]] model_offsets.py] $model $figures >@ stdout 2>@ stderr
 
 # geometry views do not depend on the corner
 if {$corner eq "slow"} {
