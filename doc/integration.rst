@@ -1,96 +1,262 @@
 jubbah-itp integration notes
 ============================
 
-``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip holds 96 copies, one for each core. The block contains ten 128 x 64 register-file macros (``fakeregfile_128x64``) and about 36,000 standard cells at synthesis. Its die is 185.76 x 92.88 um (17,253.4 um2) with the long edges north and south, and its core 177.12 x 88.56 um from (4.32, 2.16) to (181.44, 90.72) um. The outline is fixed since the RTL freeze (doc/plan.rst, Floorplan) and is set in flow/config.mk.
+``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip places 96 copies, one for each core. Each copy contains ten 128 x 64 two-port register-file macros (``fakeregfile_128x64``) and, in run r05, 34,226 standard cells at synthesis and 38,081 placed after the ECO. The die is 185.76 x 92.88 um with its long edges north and south, and the core is 177.12 x 88.56 um from (4.32, 2.16) to (181.44, 90.72) um. The outline has been fixed since the RTL freeze (doc/plan.rst, RTL freeze).
+
+The hand-off design is the ECO database of run r05. ``signoff run signoff/jubbah_itp.toml`` gave SIGNOFF PASS on it in the ``func`` and ``shift`` modes at SS, TT and FF (runs/r05-signed-off.rst, runs/r05-limits-at-freeze.rst). Every figure below comes from run r05. The kit's model of the register file has a typical corner only, and every figure that depends on it is marked as an estimate.
 
 Views
 -----
 
-The views are built from the checkout by the Makefile, except the LEF and the Liberty models. The paths are relative to the repository, and build/flow/results/asap7/jubbah_itp/ is shortened to RESULTS below.
+``make views`` writes the hand-off views into build/views/ from the ECO database. It depends on ``make eco``, which first builds every stage that is out of date. build/flow/results/asap7/jubbah_itp/ is shortened to RESULTS below.
 
-.. list-table::
+.. list-table:: Views of run r05
    :header-rows: 1
 
    * - View
      - File
-     - Target
-   * - GDS
-     - RESULTS/eco/6_final.gds
-     - ``make eco`` (the default goal)
-   * - Database
-     - RESULTS/eco/6_final.odb
-     - ``make eco``
-   * - SPEF
-     - RESULTS/eco/6_final.spef
-     - ``make eco``
-   * - Routed netlist, LEF abstract, Liberty at SS and FF, SDC with plain numbers, and copies of the GDS and SPEF
-     - build/views/jubbah_itp.v, .lef, jubbah_itp_slow.lib, jubbah_itp_fast.lib, .sdc, .gds, .spef
+     - Written by
+   * - Routed netlist
+     - build/views/jubbah_itp.v
      - ``make views``
-   * - SDC as committed
-     - flow/constraints/func.sdc and flow/constraints/shift.sdc (sign-off's two modes); flow/constraints/flow.sdc (the flow's: func.sdc with ``scan_mode`` free)
-     - none
+   * - LEF abstract
+     - build/views/jubbah_itp.lef
+     - ``make views``
+   * - Liberty at SS (0.63 V, 100 C)
+     - build/views/jubbah_itp_slow.lib
+     - ``make views``
+   * - Liberty at FF (0.77 V, 0 C)
+     - build/views/jubbah_itp_fast.lib
+     - ``make views``
+   * - SDC of ``func`` with plain numbers
+     - build/views/jubbah_itp.sdc
+     - ``make views``
+   * - GDS
+     - build/views/jubbah_itp.gds, a copy of RESULTS/eco/6_final.gds
+     - ``make eco``, copied by ``make views``
+   * - SPEF
+     - build/views/jubbah_itp.spef, a copy of RESULTS/eco/6_final.spef
+     - ``make eco``, copied by ``make views``
    * - Scan chain order
-     - RESULTS/base/scan_chains.txt
-     - ``make cts``
+     - RESULTS/base/scan_chains.txt, copied to RESULTS/eco/
+     - ``make cts``, copied by ``make eco``
+   * - SDC of both modes as sign-off reads them
+     - flow/constraints/func.sdc and flow/constraints/shift.sdc
+     - committed
 
-The ECO stage repairs whatever setup, hold, slew, capacitance or fanout misses remain on the routed database, and passes it on unchanged when there are none. Its variant (RESULTS/eco) always holds the hand-off design, and the sign-off configuration, the project checks and the views read it. The stages before it leave their own databases in RESULTS/base.
+Each Liberty model is written by its own OpenROAD process, which loads that corner alone, so that the fast model does not take the slow clock-to-output. The models are written with ideal input drivers, so no driving cell is counted into their arcs, and the chip adds its own. Their arcs include the block's clock tree, which the models also state as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``apb_pclk``. They carry no power (see Power).
 
-The kit's register file is an abstract without layout. The GDS therefore contains an empty cell named ``fakeregfile_128x64`` where each macro stands.
+The written SDC holds the ``func`` mode with every number resolved. Each port budget in it refers to the clock pin of a register near the mean arrival of its tree (``-reference_pin``). No SDC of ``shift`` is written. The committed func.sdc and shift.sdc source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) and can be read only where that command is installed.
 
-The committed SDC files source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) to place the port budgets at the mean clock arrival, and can be read only where that command is installed. The SDC that ``make views`` writes holds plain numbers.
+The abstract blocks M1 to M9 over the whole die, so the chip routes nothing across the block. The kit's register file is an abstract without layout, and the GDS holds an empty cell named ``fakeregfile_128x64`` where each macro stands. The chip's final GDS merge must supply that cell. ``make checks`` also runs scripts/check_views.py, which reads the views back against the ECO database.
 
-flow/scripts/write_views.tcl writes each Liberty model in a session that loads its own corner alone, so that the fast model does not take the slow clock-to-output. The models are written with ideal input drivers, so that no driving cell (about 25 ps) is counted into their arcs; the chip adds its own. No view has been written yet, because no routed database exists (runs/runs.rst).
+Sign-off's DRC ran the deck on 38 of the die's 190 windows in run r05. The 20,555 markers that it found lie in 15 rules that stock blocks break too, and were not judged. The kit has no antenna rules, so no antenna check was made.
 
 Pins
 ----
 
-.. list-table::
+flow/scripts/pin_place.tcl places every port on the edge that faces its neighbour, spread evenly over its span and snapped to the routing tracks. North and south pins are on M5, 0.024 um wide and 0.192 um deep. West and east pins are on M4, 0.192 um deep and 0.024 um wide. Within a group the ports are sorted by name and then by bit, bit 0 first, from west to east on the north and south edges and from south to north on the west and east edges. The spans are the pin centres in the LEF abstract of run r05. The function of each port is given in doc/interface.rst, Ports.
+
+.. list-table:: Pins of run r05
    :header-rows: 1
+   :widths: 14 40 8 7 20 11
 
    * - Interface
-     - Ports
+     - Ports in order
      - Edge
      - Layer
-   * - Request and outcome report
-     - ``fetch_req_*``, ``fetch_stall``, ``fetch_hist_*``
-     - north, west half
+     - Span (um)
+     - Pins
+   * - Outcome report and request
+     - ``fetch_hist_call``, ``fetch_hist_ckpt``, ``fetch_hist_ready``, ``fetch_hist_return``, ``fetch_hist_tag``, ``fetch_hist_taken``, ``fetch_hist_target``, ``fetch_hist_valid``, ``fetch_req_pc``, ``fetch_req_ready``, ``fetch_req_valid``, ``fetch_stall``
+     - north
      - M5
+     - x = 4.428 to 91.452
+     - 106
    * - Core clock and reset
      - ``clk``, ``rst_n``
-     - north, centre
+     - north
      - M5
+     - x = 92.364 and 93.372
+     - 2
    * - Prediction
-     - ``pred_*``
-     - north, east half
+     - ``pred_hit``, ``pred_tag``, ``pred_target``, ``pred_valid``
+     - north
      - M5
+     - x = 94.764 to 180.876
+     - 51
    * - Resolve
-     - ``res_*``
+     - ``res_kill``, ``res_mispredict``, ``res_pc``, ``res_ready``, ``res_tag``, ``res_target``, ``res_train``, ``res_valid``
      - south
      - M5
+     - x = 4.860 to 180.876
+     - 102
    * - Register bus
-     - ``apb_*``
+     - ``apb_paddr``, ``apb_pclk``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``, ``apb_pwrite``
      - west
      - M4
+     - y = 4.524 to 88.332
+     - 79
    * - Scan
-     - ``scan_*``
+     - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
      - east
      - M4
+     - y = 6.348 to 86.508
+     - 18
    * - Supply
      - ``VDD``, ``VSS``
-     - vertical straps over the core
+     - over the core
      - M9
+     - see Supply and IR drop
+     - 16 and 17 straps
 
-The spans of each group are given in the plan (Floorplan, Pins). Signals inside the block are routed on M2 to M7, and M8 and M9 carry only the block's grid.
+Port budgets
+------------
 
-Supply and IR drop
-------------------
+Every budget is the delay outside the block and counts from the mean clock arrival at the block's registers. The inputs must be driven no weaker than BUFx4_ASAP7_75t_R, and each output drives at most 10 fF. The minimum delay of every port is 0. The table gives the worst slack that sign-off found in ``func`` in run r05 at an endpoint whose worst path starts or ends at a port of the group. Sign-off reports one path for each endpoint, so a port path that is not the worst path of its endpoint is not seen here. Such a path still has at least the block's worst slack (setup +21.2 ps at SS, hold +10.0 ps at FF in run r05).
 
-The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid, 1.6 um wide, 16 of ``VDD`` and 17 of ``VSS`` (run r05) at a pitch of 10.8 um, alternating 3.2 um apart from x = 6.22 um (``VSS``) and x = 9.42 um (``VDD``). They run the height of the core. The chip grid must connect to every strap, because the block's drop is analysed with all of them as ideal feed points.
+.. list-table:: Port budgets and worst slack in ``func`` (sign-off, run r05)
+   :header-rows: 1
 
-The specification allows 3% static drop on each rail. The drops of the chip grid and of the block grid add, and the limit is divided between the levels. The block is held to the full 3% from its own M9 pins, and the chip grid may use no more than 3% less the block's measured figure from the bumps to these pins. The block's own figure is 1.99% on VDD and 2.41% on VSS in run r05, computed at the typical corner (0.70 V) with each macro counted at 2.5 mW because the macro models carry no power, so it is an estimate. That leaves the chip grid 1.01% on VDD and 0.59% on VSS.
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - ``fetch_*`` inputs
+     - ``clk``
+     - 530 in
+     - +31.9
+     - +41.7
+     - +318.4
+     - +16.0
+   * - ``fetch_req_ready``, ``fetch_hist_ready``
+     - ``clk``
+     - 590 out
+     - +135.3
+     - +150.4
+     - +307.9
+     - +80.8
+   * - ``pred_*``
+     - ``clk``
+     - 590 out
+     - +295.6
+     - +104.0
+     - +419.7
+     - +51.0
+   * - ``res_*`` inputs
+     - ``clk``
+     - 640 in
+     - +59.6
+     - +53.8
+     - +259.4
+     - +10.3
+   * - ``res_ready``
+     - ``clk``
+     - 640 out
+     - +174.0
+     - +161.8
+     - +323.4
+     - +81.7
+   * - ``apb_*`` inputs
+     - ``pclk``
+     - 4,000 in
+     - +5,531.2
+     - +42.7
+     - +5,735.6
+     - +14.6
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 4,000 out
+     - +5,782.2
+     - +97.2
+     - +5,870.6
+     - +46.7
+   * - ``scan_in``
+     - ``clk``
+     - 588 in
+     - +310.3
+     - +22.8
+     - +409.9
+     - +16.2
+   * - ``scan_out``
+     - ``clk``
+     - 588 out
+     - +259.6
+     - +131.3
+     - +388.4
+     - +66.1
 
-Clocks and resets
------------------
+The narrowest setup margin at a port in run r05 is +31.9 ps at SS, from ``fetch_hist_tag[2]`` to ``u_records.report_ready``. ``fetch_stall`` is the one input that is not registered at the port. It drives the clock gates of the prediction stages and the read enables of the macros within the same 530 ps, and its worst setup slack in run r05 is +44.2 ps at SS, at the S3 clock gate. At the read enables of the macros it is +161.8 ps at SS, an estimate.
+
+``rst_n`` and ``apb_presetn`` are asynchronous and have no budget. Each is bounded to 1,176 ps up to its reset synchronizer. The scan ports carry nothing in ``func``, and half the core cycle on each side keeps their wires timed. In ``shift`` every port has 4,000 ps.
+
+Clocks
+------
+
+.. list-table:: Clock arrival at the block's registers (run r05)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 9,770
+     - 267.8
+     - 316.9
+     - 361.9
+     - 94.0
+   * - ``clk``
+     - TT
+     - 9,770
+     - 195.5
+     - 231.9
+     - 260.8
+     - 65.3
+   * - ``clk``
+     - FF
+     - 9,770
+     - 154.8
+     - 184.2
+     - 211.5
+     - 56.8
+   * - ``pclk``
+     - SS
+     - 51
+     - 62.0
+     - 62.9
+     - 70.1
+     - 8.1
+   * - ``pclk``
+     - TT
+     - 51
+     - 45.1
+     - 46.0
+     - 49.4
+     - 4.2
+   * - ``pclk``
+     - FF
+     - 51
+     - 35.9
+     - 36.7
+     - 37.9
+     - 2.1
+
+The SS and FF rows are those of the flow's final report of the ECO database (build/flow/reports/asap7/jubbah_itp/eco/6_final_clock_tree.rpt), and sign-off's timing of the same database gives the same figures. The flow does not time TT, and the TT rows are taken from sign-off's clock arrival at every register at TT. The clock pins of the macros are not counted. They are clocked ahead of their registers, between 267 and 316 ps at SS in run r05.
+
+Every port budget counts from the mean arrival, so the chip's clock tree must treat the ``clk`` pin of each copy as a sink that already carries 316.9 ps at SS, 231.9 ps at TT and 184.2 ps at FF, and ``apb_pclk`` as one that carries 62.9, 46.0 and 36.7 ps (run r05). The registers of the fetch unit and the back end that face the block must be balanced to that mean, not to the block's pin. Sign-off holds the block's registers on port paths within 58.8 ps of the mean, and in run r05 they lie within 30.1 ps at SS, 26.5 ps at TT and 24.9 ps at FF for ``clk`` and within 0.9 ps for ``pclk``.
+
+In ``shift`` one tester clock at 100 MHz (10,000 ps) drives both clock ports. shift.sdc declares it on each port with the same waveform, as ``tester`` on ``clk`` and ``tester_pclk`` on ``apb_pclk``, so the registers of both trees are timed together while the ``apb_*`` ports count their budgets from the ``pclk`` tree and the rest from the ``clk`` tree. The SDC takes the two pins to see the same edge, with only the clock uncertainty between them. The chip must deliver them in phase, and skew that it adds between them was not analysed. Uncertainty and derates are those of ``func``. In run r05 sign-off gave ``shift`` a setup slack of +235.8 ps at SS and a hold slack of +10.0 ps at FF.
+
+Resets and interface rules
+--------------------------
 
 .. list-table::
    :header-rows: 1
@@ -102,61 +268,104 @@ Clocks and resets
    * - ``apb_pclk``
      - the register bus clock, 100 MHz, asynchronous to ``clk``
    * - ``rst_n``
-     - core reset, active low, asserted at any time and released at any time
+     - core reset, active low, asserted and released at any time
    * - ``apb_presetn``
-     - register bus reset, active low, asserted at any time and released at any time
-   * - ``clk`` and ``apb_pclk`` in ``shift``
-     - one tester clock at 100 MHz on both ports, in phase
+     - register bus reset, active low, asserted and released at any time
 
-Both resets are synchronized inside the block, and the chip needs no synchronizer of its own. Either reset may be used alone. What each does to the other domain, and how the ports behave around a reset, is defined in the interface specification (doc/interface.rst), and so are the rules that the fetch unit and the back end must keep. Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must be balanced to that point, the block's own insertion delay included. Status, below, gives it for run r05.
+Both resets are asserted asynchronously and released through two-flop synchronizers inside the block, so the chip needs no synchronizer of its own. Either reset may be used alone. What each reset clears, and what it does to the other domain, is defined in doc/plan.rst, Clocks and resets, and the behaviour of the ports around a reset in doc/interface.rst, Requests meeting on one resource. No port accepts a transfer while the logic behind it is in reset.
 
-Port budgets
-------------
-
-Each budget is the delay outside the block, from the mean clock arrival at the block's registers. The inputs must be driven no weaker than BUFx4_ASAP7_75t_R, and each output drives at most 10 fF. The minimum delay of every port is 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-   * - ``fetch_*``
-     - ``clk``
-     - 530
-     - 590
-   * - ``pred_*``
-     - ``clk``
-     - 
-     - 590
-   * - ``res_*``
-     - ``clk``
-     - 640
-     - 640
-   * - ``apb_*``
-     - ``pclk``
-     - 4,000
-     - 4,000
-   * - ``scan_in``, ``scan_out`` in ``func``
-     - ``clk``
-     - 588
-     - 588
-   * - every port in ``shift``
-     - ``tester``
-     - 4,000
-     - 4,000
-
-``fetch_stall`` is the one input that is not registered at the port. It drives the clock gates of the prediction stages and the read enables of the macros, within the same 530 ps budget as the other fetch inputs. ``rst_n`` and ``apb_presetn`` are asynchronous and have no budget.
+The fetch unit and the back end must keep the rules of doc/interface.rst. Transfers defines acceptance and the ready outputs. Resolves defines when a resolve or kill may be sent, in which order reports and resolves must come, and what may follow a mispredict or kill, and it gives the resolve delay at which the block sustains one update per cycle. Requests meeting on one resource gives the outcome of each collision. These rules are exact to the cycle at the block's ports. The register bus follows doc/interface.rst, Registers.
 
 Scan
 ----
 
-The block has eight scan chains of equal length, within one flop, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high bypasses the two reset synchronizers and the resets act straight from their pins. The tester must hold both resets static while it shifts. ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The tester drives both clock ports from the tester clock, holds ``scan_en`` and ``scan_mode`` at 1 and holds ``rst_n`` and ``apb_presetn`` at 1 (released) while it shifts. ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high bypasses the two reset synchronizers, so that the resets act straight from their pins. In ``func`` both must be 0. Sign-off times ``func`` and ``shift`` only, and no capture cycle is timed.
 
-Every chain starts and ends on a ``clk`` flop. A chain that also holds ``pclk`` flops passes between the two clock trees through a lockup latch at each crossing. The tester clock need only drive both clock ports in phase. shift.sdc declares it on each port with the same waveform, as ``tester`` on ``clk`` and ``tester_pclk`` on ``apb_pclk``, so the ``apb_*`` ports count their shift budgets from the ``pclk`` tree and the rest from the ``clk`` tree. It holds both resets released and has no hold check on the functional paths from the ``pclk`` tree into the ``clk`` tree, which end only on inputs that ``scan_en`` blocks (scripts/check_shift_capture.tcl). The chains are stitched by location at placement and again in the order of the clock trees once they are built, which keeps neighbours in a chain on one clock leaf. The final order of every chain is written to RESULTS/base/scan_chains.txt by the clock-tree stage, one line for each flop or lockup latch, and the order of placement to scan_chains_place.txt. The reset synchronizer flops are not scanned.
+Every chain starts and ends on a ``clk`` flop. In run r05 chain 0 holds 1,226 flops and chains 1 to 7 hold 1,227 each, 9,815 in all. Among its flops, chain 1 holds the 48 ``pclk`` flops as one run between two lockup latches (``scan_lockup_1_609`` and ``scan_lockup_1_658``), each clocked by the flop before it. Each scan flop takes its scan input from the QN output of the one before it, so the data is inverted at every flop. The two reset synchronizer flops of each domain are not scanned. The chains were stitched again in the order of the clock trees, which keeps neighbours in a chain on one clock leaf.
 
-Status
-------
+The order is written to scan_chains.txt (see Views), one line for each flop or lockup latch in shift order from ``scan_in``, with the chain, the position, ``flop`` or ``lockup``, the instance and its clock port. scripts/scan_shift.py shifted all eight chains of the run r05 ECO netlist without a wrong bit.
 
-The block is signed off: ``signoff run signoff/jubbah_itp.toml`` gave SIGNOFF PASS on run r05 (runs/r05-signed-off.rst), the ECO variant, in both modes at SS, TT and FF, and the project's own checks pass on it. On it the clk tree has a mean insertion delay of 316.9 ps at SS, 231.9 ps at TT and 184.2 ps at FF, as the sign-off command measures it; the chip's clock tree must allow for it. The ``pclk`` tree's mean is 62.9 ps at SS. ``make views`` writes the hand-off views from the ECO variant. The RTL is frozen and the outline fixed. signoff/pending holds one row of the project's own, on the locked cell ceiling.
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid (flow/scripts/pdn.tcl), each 1.6 um wide and running the height of the core, from y = 2.151 to 90.729 um. Each net has one strap in every 10.8 um. In run r05 the 17 ``VSS`` straps span x = 6.22 to 7.82 um up to 179.02 to 180.62 um, and the 16 ``VDD`` straps x = 9.42 to 11.02 um up to 171.42 to 173.02 um. Below them the M8 straps run across the core, also 1.6 um wide with 1.6 um spacing and one pair in every 10.8 um, and are not pins. No signal is routed on M8 or M9.
+
+The specification allows a static drop of 3% on each rail. Sign-off computes it at TT (0.70 V, where 3% is 21 mV) with the power of the workload below. In run r05 the block drops 1.99% (13.9 mV) on ``VDD`` and 2.41% (16.9 mV) on ``VSS``, both at the macro of ``g_table[5]`` near (63.4, 47.2) um. These figures are estimates, because they count each macro at 7.2 mW (see Power). They assume ideal feed points, with ``VDD`` fed over its 16 pin shapes on M9 and ``VSS`` over its 17, each along its whole length. The chip grid must therefore connect to every strap.
+
+The drop of the chip grid adds to that of the block. If the chip holds the sum to the same 3%, its own grid may drop at most 1.01% (7.1 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` up to these pins, by the figures of run r05. Dynamic drop was not analysed.
+
+Power
+-----
+
+Sign-off computes power at TT with extracted parasitics, on the activity of the testbench's ``workload`` run (one prediction and one update per cycle, ``clk`` at 850 MHz and ``apb_pclk`` at 100 MHz). The activity comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Power at TT on the workload (sign-off, run r05)
+   :header-rows: 1
+
+   * - Part
+     - One copy (mW)
+     - 96 copies (mW)
+   * - Register-file macros, estimate
+     - 72.08
+     - 6,920.0
+   * - of which the kit's Liberty model
+     - 47.08
+     - 4,520.0
+   * - of which 2.5 mW for each macro
+     - 25.00
+     - 2,400.0
+   * - Clock tree
+     - 5.31
+     - 509.6
+   * - Registers
+     - 6.41
+     - 615.1
+   * - Logic
+     - 3.17
+     - 304.2
+   * - Total, estimate
+     - 86.97
+     - 8,348.9
+
+The specification takes 2.5 mW for each macro as an estimate (``power.macro_mw.fakeregfile_128x64 = 2.5`` in the locked limits), 25 mW for the ten. The kit's Liberty model of ``fakeregfile_128x64`` does carry power, however. It gives an internal power of 1.345 on every rising and every falling edge of ``rclk`` and of ``wclk``, 0.013 on each transition of the data, mask, address and enable pins, and a leakage of 128.9 uW. Almost all of it is clock power. Four edges of 1.345 pJ in every 1,176 ps cycle make 4.57 mW for each macro, whatever the macro reads or writes.
+
+Sign-off's power analysis reads that model and then adds the 2.5 mW of the limits to each macro. In its table of instance power for run r05 (power/instances.tsv in the sign-off output folder) each macro takes 4.70 to 4.71 mW, of which 4.57 mW is internal, 0.13 mW leakage and less than 0.01 mW switching. The ten come to 47.08 mW, and the 25 mW of the limits bring them to 72.08 mW. The same 25 mW lifts the 61.97 mW of that table to the total of 86.97 mW, and the IR drop analysis counts each macro at the same 7.20 to 7.21 mW. The macro figure therefore rests on the kit's typical-only model and on the assumed 2.5 mW. It is an estimate, and so is the total.
+
+The standard cells alone take 14.88 mW for each copy and 1,428.9 mW for 96 copies in run r05. Power at SS and FF, in ``shift`` and at peak activity was not measured.
+
+Area
+----
+
+One copy takes the die of 185.76 x 92.88 um, 17,253.4 um2 in run r05, inside the goal of 17,253.0 to 17,253.5 um2 that the locked limits set at the RTL freeze. 96 copies take 1,656,326 um2 (1.656 mm2), with no spacing between copies counted. The core is 15,685.7 um2, the standard cells take 6,444.5 um2 and the ten macros 2,809.0 um2.
+
+Stage balance and fanout
+------------------------
+
+The specification holds the worst setup slacks of the stages after the macro read within 100 ps of each other, and every register in the prediction path and the history unit to at most 24 loads, both after routing. scripts/check_targets.tcl measured them on the ECO database of run r05 with its extracted parasitics.
+
+.. list-table:: Stage balance and register fanout (scripts/check_targets.tcl, run r05)
+   :header-rows: 1
+
+   * - Figure
+     - Run r05
+     - Limit
+   * - S2 worst setup slack
+     - 567.0 ps, estimate
+     -
+   * - S3 worst setup slack
+     - 571.1 ps
+     -
+   * - S4 worst setup slack
+     - 494.1 ps
+     -
+   * - Spread of S2 to S4
+     - 77.0 ps, estimate
+     - at most 100 ps
+   * - Largest register fanout
+     - 14 loads (``u_history.restore_group[1].hist_restore_idle``)
+     - at most 24 loads
+   * - Registers over 24 loads
+     - 0 of 5,718
+     - none
+
+S2 starts at the macro read, so its slack rests on the register file's typical-only timing model and is an estimate, and so is the spread.

@@ -461,7 +461,7 @@ M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 c
 
 The via arrays that the grid generator builds by default break the V6 spacing rule and the wide-wire rules on V8 of the deck. The M6 to M7 connection is therefore made with a cut pitch of 0.078 um and the M8 to M9 connection with 0.114 um.
 
-The M9 straps are the supply pins of the block (16 for VDD and 17 for VSS in run r05) and its feed points. The static drop must stay within 3% of the supply on each rail. Each macro is counted at 2.5 mW, an estimate, because the macro models carry no power. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, dropped 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core: the regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed. With an M7 pair over each edge of the macro band (table above), run r05 drops 1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro near the middle of the band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
+The M9 straps are the supply pins of the block (16 for VDD and 17 for VSS in run r05) and its feed points. The static drop must stay within 3% of the supply on each rail. Sign-off counts each macro at the internal and leakage power of its Liberty model (about 4.7 mW at 850 MHz in run r05, nearly all of it the four clock edges of each cycle) plus the 2.5 mW of the specification's assumption, about 7.2 mW in all. Both parts rest on the register file's typical-only model, so the drop is an estimate. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, dropped 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core: the regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed. With an M7 pair over each edge of the macro band (table above), run r05 drops 1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro near the middle of the band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
 
 Clocks and timing budgets
 -------------------------

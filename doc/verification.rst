@@ -1,14 +1,14 @@
 Verification
 ============
 
-The testbench ``jubbah_itp_tb`` (tb/jubbah_itp_tb.sv) drives ``jubbah_itp`` from a recorded trace and compares every output of a clock domain just before each rising edge of that clock. The traces are written by tests/gen_cases.py, which steps the reference model (model/itp_model.py) edge by edge in time order and chooses each input from what the model shows at its ports, as a fetch unit, a back end and an APB master would. The testbench holds no model of its own, so the same traces check the RTL and the gate-level netlists. The design stands once, as ``dut``, with its default parameters.
+The testbench ``jubbah_itp_tb`` (tb/jubbah_itp_tb.sv) drives ``jubbah_itp`` from a recorded trace and compares the outputs of each clock domain, all but ``scan_out``, just before each rising edge of that clock. The traces are written by tests/gen_cases.py, which steps the reference model (model/itp_model.py) edge by edge in time order and chooses each input from what the model shows at its ports, as a fetch unit, a back end and an APB master would. The testbench holds no model of its own, so the same traces check the RTL and the gate-level netlists. The design stands once, as ``dut``, with its default parameters.
 
 Timing
 ------
 
 ``clk`` rises at every multiple of 1,176 ps, and ``apb_pclk`` at 3,333 ps and every 10,000 ps after, so the edges of the two clocks never coincide. Inputs change 100 ps after a ``clk`` edge and 500 ps after a ``pclk`` edge. Outputs are compared 1 ps before the edge. A reset asserted or released inside a cycle is an event of the trace at its own time, at least 20 ps away from any edge.
 
-Both resets are asserted from time 0, ``apb_presetn`` is released first and ``rst_n`` about 15 ns later. Outputs are not compared before the second ``clk`` edge and the first ``pclk`` edge in reset, because the gate-level runs start from random flop states and random macro contents. After that every output is compared in every cycle, including ``scan_out`` and the prediction outputs while ``pred_valid`` is low.
+Both resets are asserted from time 0, ``apb_presetn`` is released first and ``rst_n`` about 15 ns later. The outputs at the first two ``clk`` edges and the first ``pclk`` edge are not compared, because the gate-level runs start from arbitrary initial states. From then on every output but ``scan_out`` is compared in every cycle, the prediction outputs also while ``pred_valid`` is low. ``scan_out`` is never compared. The RTL ties it low, and on the stitched netlists each ``scan_out`` is the last flop of its chain, which the functional specification leaves undefined. The testbench holds ``scan_en``, ``scan_mode`` and ``scan_in`` at 0.
 
 Plusargs
 --------
@@ -61,7 +61,7 @@ A trace is a text file for ``$readmemh``, one 288-bit record in hexadecimal per 
      - end
      -
 
-Fields are packed in port order, first port in the most significant bits: ``fetch_req_ready``, ``fetch_hist_ready``, ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag``, ``res_ready``, ``scan_out`` for the expected ``clk`` outputs, and the input ports of the interface specification in their order for the inputs. The edge records of each clock are taken in order, the n-th ``clk`` record belonging to the edge at n x 1,176 ps.
+Fields are packed in port order, first port in the most significant bits: ``fetch_req_ready``, ``fetch_hist_ready``, ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag``, ``res_ready``, ``scan_out`` for the expected ``clk`` outputs (the ``scan_out`` field is written by the generator but not compared), and the input ports of the interface specification in their order for the inputs. The edge records of each clock are taken in order, the n-th ``clk`` record belonging to the edge at n x 1,176 ps.
 
 At a window end the testbench prints ``FIGURE prediction_rate_pct``, ``FIGURE update_rate_pct``, ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. A prediction counts when ``pred_valid`` is high and ``fetch_stall`` low at an edge, and a resolve when ``res_valid`` and ``res_ready`` are high. A rate that differs from the expected fraction is a mismatch.
 
@@ -80,7 +80,7 @@ Each run also states goals that are checked on the model side, for instance that
 Runs
 ----
 
-The runs are listed in design.json in this order. Together they take about 2 s in Verilator.
+The runs are listed in design.json in this order. In the sign-off run on r05 they took 1.1 s of simulation in Verilator together.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +128,9 @@ The review cases R8 to R11 concern timing, power and the floorplan and are cover
 Coverage and mutants
 --------------------
 
-The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync``. It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
+The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync`` (467 of 467 lines and 157 of 157 branches counted by sign-off in run r05). It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
 
-The default draw gives the results below. Mutants that a proof shows to change no output, and those set aside by rule because they change only a macro's idle pins or the scan mode, are redrawn and are not counted.
+The default draw gave the results below in the sign-off run on r05. Mutants that a proof shows to change no output, and those set aside by rule because they change only a macro's idle pins or the scan mode, are redrawn and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +196,11 @@ Project checks on planted faults
      - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
 
 The floorplan checks (scripts/check_floorplan.tcl, scripts/check_place_reports.py) were seen to fail on the faults of tests/cases/place_faults.tcl and flip_macro_def.py before run p04, and were not run again here.
+
+Gate-level runs and equivalence
+-------------------------------
+
+The sign-off command runs every test of the testbench on the synthesized netlist and on the final netlist, each from three random initial states and from all ones. In run r05 all 88 of these runs passed. It also proves the final netlist equal to the synthesized netlist and to the RTL. Both proofs are made with ``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out[0]`` to ``scan_out[7]`` out. The bench, the gate-level runs and the proofs therefore never check the scan outputs or the shift path. scripts/scan_shift.py checks them instead, by a shift through every chain of the netlist, and it passed all eight chains of the r05 ECO netlist. The timing of the shift path is checked by sign-off in the ``shift`` mode.
 
 Bench change after the first routed database
 --------------------------------------------

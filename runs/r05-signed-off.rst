@@ -163,7 +163,7 @@ Worst slacks by mode and corner (setup and hold items of the slack check, build/
    hold/shift/SS   0.022771 ns   scan_in[5] to u_select.s3_tables[66]$_DFF_P_/SI
    hold/shift/FF   0.010014 ns   u_select.s3_tables[119]$_DFF_P_/QN to u_records.g_record[6].record_tables[119]$_DFF_P_/D
 
-The ir check: 1.9919% (13.9 mV) on VDD and 2.4121% (16.9 mV) on VSS, both at g_table[5]'s macro (63.4, 47.2 um). Mean clk arrival 316.9 ps at SS, 231.9 ps at TT, 184.2 ps at FF; pclk 62.9, 46.0 and 36.7 ps. Power 86.97 mW at TT on the workload, 72.1 mW of it in the macros (an estimate, from power.macro_mw).
+The ir check: 1.9919% (13.9 mV) on VDD and 2.4121% (16.9 mV) on VSS, both at g_table[5]'s macro (63.4, 47.2 um). Mean clk arrival 316.9 ps at SS, 231.9 ps at TT, 184.2 ps at FF; pclk 62.9, 46.0 and 36.7 ps. Power 86.97 mW at TT on the workload, 72.1 mW of it in the macros (an estimate: 47.1 mW from the macro model's own Liberty power plus 25 mW from power.macro_mw, ten macros at 2.5 mW, added on top; read from power/instances.tsv after this record was first written).
 
 Project checks
 --------------

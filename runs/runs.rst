@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack figures are at the SS corner with 5% OCV (10% on the macros) and 35 ps of setup uncertainty. Placement figures use placement parasitics and ideal clocks, so they are estimates. Area is standard-cell area without taps and macros.
+One row for each run that decided something. Each slack figure names the tool that gave it: "flow" for the flow's own reports and "sign-off" for the sign-off command. Up to run r05 the flow's reports counted the port budgets from a register chosen on placement parasitics, which moved port paths by up to 9.6 ps against sign-off (runs/r05-timing-correlation.rst). Slack figures are at the SS corner with 5% OCV (10% on the macros) and 35 ps of setup uncertainty. Placement figures use placement parasitics and ideal clocks, so they are estimates. Area is standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - p01
      - 6 tables, RTL of 22:37
      - global and detailed placement
-     - -56.6
+     - -56.6 (flow)
      - -130.0
      - not timed
      - not routed
@@ -42,7 +42,7 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - p02
      - 6 tables, completed RTL
      - global and detailed placement
-     - -22.0
+     - -22.0 (flow)
      - -81.9
      - not timed
      - not routed
@@ -53,7 +53,7 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - p03
      - 8 tables, RTL of the stage rebalance
      - global and detailed placement
-     - +18.4
+     - +18.4 (flow)
      - 0.0
      - not timed
      - not routed
@@ -64,9 +64,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - c01
      - 8 tables, RTL of 23:59
      - global route (detailed route under way)
-     - +10.0
+     - +10.0 (flow)
      - 0.0
-     - +4.5 (FF)
+     - +4.5 (FF, flow)
      - 0
      - not read
      - 48,443 with taps
@@ -75,7 +75,7 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - p04
      - 8 tables, commit 330f4d5 (CI check from a clean clone)
      - global and detailed placement
-     - +20.9
+     - +20.9 (flow)
      - 0.0
      - not timed
      - not routed
@@ -86,9 +86,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - r01
      - c01's clock-tree database, routed again
      - detailed route, stopped in its second pass
-     - +10.0 (global route)
+     - +10.0 (flow, global route)
      - 0.0
-     - +4.5 (FF, global route)
+     - +4.5 (FF, flow, global route)
      - 0
      - 16,458 at 40% of the second pass
      - as c01
@@ -97,9 +97,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - r02
      - frozen RTL, fixed outline, commit 92c10da; chains in clock-tree order
      - detailed route, stopped in its fifth pass
-     - +11.8 (global route)
+     - +11.8 (flow, global route)
      - 0.0
-     - +2.3 (FF, global route)
+     - +2.3 (FF, flow, global route)
      - 0
      - 2,748 after four passes, 2,142 of them rect-only
      - 37,249
@@ -108,9 +108,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - r03
      - r02 with 60/45/30% held back on M2 to M4 and 15% above
      - detailed route, stopped in its first pass
-     - +21.6 (global route)
+     - +21.6 (flow, global route)
      - 0.0
-     - +5.0 (FF, global route)
+     - +5.0 (FF, flow, global route)
      - 0
      - 11,835 at 80% of the first pass
      - as r02
@@ -119,9 +119,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - r04
      - r02 with the clock trunks on the default rule, commit b43ba09
      - routed database and GDS; sign-off in both modes; ECO stopped (DRT-1231)
-     - +7.4 (extracted)
+     - +7.4 (flow and sign-off, extracted)
      - 0.0
-     - -0.44 (FF, 2 endpoints)
+     - -0.44 (FF, sign-off, 2 endpoints)
      - 0
      - 0 router violations; drc check passes
      - 37,284
@@ -130,9 +130,9 @@ One row for each run that decided something. Slack figures are at the SS corner 
    * - r05
      - frozen RTL, full rebuild at commit 11a8ca7 (edge M7 pairs, flow SDC with ``scan_mode`` free, no trunk rule, 10 ps hold margin); ECO at commit 48020c7
      - routed database, ECO (two route rounds, DRT-1231 in the first) and GDS; sign-off in both modes
-     - +21.2 (ECO, extracted)
+     - +21.2 (flow and sign-off, ECO, extracted)
      - 0.0
-     - +4.5 (FF, ECO, extracted)
+     - +10.0 (FF, sign-off, ECO, extracted); the flow's report gave +4.5
      - 0
      - 0 router violations; drc check passes
      - 38,081
