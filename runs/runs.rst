@@ -138,3 +138,14 @@ One row for each run that decided something. Each slack figure names the tool th
      - 38,081
      - 6,444.5
      - r05-signed-off.rst
+   * - r06
+     - frozen RTL, rebuilt from placement with the flow of the commit that records it (5 ps hold margin, ECO and final report on the committed SDC after the parasitics, ECO margin 2.1 ps with a second buffering step, placed scan order in a file of its own)
+     - routed database, ECO (13 hold buffers, one route round) and GDS; views; sign-off in both modes
+     - +26.6 (flow and sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, flow and sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,285
+     - 6,386.4
+     - r06-closure.rst

@@ -3,16 +3,16 @@ jubbah_itp,bench_prediction_rate_pct,100
 jubbah_itp,bench_update_rate_pct,100
 jubbah_itp,bench_window_end_ns,3944.3
 jubbah_itp,bench_window_start_ns,1123.08
-jubbah_itp,cell_area_um2,6444.55
+jubbah_itp,cell_area_um2,6386.39
 jubbah_itp,core_area_um2,15685.7
 jubbah_itp,die_area_um2,17253.4
 jubbah_itp,excepted_endpoints,1478
 jubbah_itp,exceptions,21
-jubbah_itp,hold_slack_ns,0.010014
+jubbah_itp,hold_slack_ns,0.002161
 jubbah_itp,max_delays_ns,1.176
 jubbah_itp,period_ns,1.176
-jubbah_itp,power_mw,86.9679
-jubbah_itp,setup_slack_ns,0.021213
+jubbah_itp,power_mw,86.8573
+jubbah_itp,setup_slack_ns,0.026624
 jubbah_itp,synth_cells,34226
 jubbah_itp,timed_endpoints,42366
-jubbah_itp,wire_length_um,296167
+jubbah_itp,wire_length_um,294283

@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "check_views.tcl"
 FUNC_SDC = ROOT / "flow" / "constraints" / "func.sdc"
-SIGNOFF = ROOT / "build" / "signoff-v" / "timing" / "func"
+SIGNOFF = ROOT / "build" / "signoff" / "jubbah_itp" / "timing" / "func"
 CORNERS = {"slow": "SS", "fast": "FF"}
 PARTS = ("lef", "liberty", "timing", "sdc")
 TIMEOUT = 1800

@@ -53,11 +53,35 @@ proc write_results {output} {
   file copy -force $output/6_1_fill.sdc $output/6_final.sdc
 }
 
+# With both corners loaded the SDC counts the port budgets from one register
+# for both corners, while sign-off, one corner to a session, takes the
+# register nearest the mean of each. Port paths here are then off sign-off's
+# by the difference between the two registers' early arrivals: 1.2 ps at SS
+# in run r05 and 1.3 ps at FF in run r06. Register paths agree exactly. The
+# margin is 2 ps, which covers that, and the chosen register's distance from
+# the mean at the worse corner (0.1 ps in run r06). The ECO thus repairs what
+# sign-off would fail and not to the earlier stages' margins, and a database
+# passes on unchanged only when its slack here is at least the margin.
+set reference_offset 0.0
+foreach clock {clk pclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    set rising [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    dict for {corner time} [dict get $rising $name] {
+      set reference_offset [expr {max($reference_offset, 1e12 * abs($time - [dict get $means $corner]))}]
+    }
+  }
+}
+
+set eco_margin [expr {2.0 + $reference_offset}]
+utl::info FLW 505 [format "repair margin %.1f ps: 2 ps and %.1f ps between the port budgets' register and the mean" \
+  $eco_margin $reference_offset]
+
 # what the extracted routes still miss
 report_slack_summary $output/eco_slack_before.rpt
 set before [misses]
 utl::info FLW 501 "before the ECO: $before"
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+set clean [expr {[dict get $before setup] >= $eco_margin && [dict get $before hold] >= $eco_margin
   && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
   && [dict get $before fanout] == 0}]
 if {$clean} {
@@ -85,13 +109,46 @@ set_dont_use $::env(DONT_USE_CELLS)
 # clock-tree stage.
 repair_design -verbose
 
-# With both corners loaded the SDC counts the port budgets from one register
-# for both, which put this session's port paths 1.2 ps off sign-off's at SS
-# (run r05); register paths agree exactly. The ECO therefore repairs what
-# sign-off would fail with 2 ps to spare, not to the earlier stages' margins.
-set eco_margin 2
 repair_timing -setup -setup_margin $eco_margin -verbose
 repair_timing -hold -hold_margin $eco_margin -verbose
+
+# The hold repair leaves estimated parasitics on nets that it tried and left
+# unchanged, which can hide a miss: in run r06 the input net of res_kill read
+# 6.7 ps slower after the repair, so its path into u_update.u0_kill read
+# +8.6 ps here and -2.5 ps after extraction. The parasitics are read again,
+# and every endpoint still short of the margin gets one hold buffer in front
+# of its pin, until none is left.
+set added 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+for {set round 1} {1} {incr round} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    if {1e12 * [$end slack] >= $eco_margin} {
+      break
+    }
+    lappend short [get_property $end endpoint]
+  }
+  if {![llength $short]} {
+    break
+  }
+  if {$round > 4} {
+    utl::error FLW 510 "hold still short of $eco_margin ps at [llength $short] endpoints after four rounds of buffers"
+  }
+  foreach pin $short {
+    if {[$pin is_top_level_port]} {
+      utl::error FLW 508 "output [get_full_name $pin] is short of hold, which the ECO does not repair"
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    utl::info FLW 509 "round $round: hold buffer eco_hold_$added in front of [get_full_name $pin]"
+    incr added
+  }
+}
 
 # legalize the changed cells alone
 set changed {}

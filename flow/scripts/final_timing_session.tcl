@@ -11,8 +11,12 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The final report's stage clears the flow's other settings, SDC_FILE too,
+# so the constraints are found beside this script.
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+set ::env(FLOW_CONSTRAINTS_DIR) $constraints
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $constraints/flow.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
