@@ -54,17 +54,17 @@ Plan review
      - S2, S3 and S4 as first drawn had slacks about 300 ps apart.
      - Serious
      - S2 ends with partial compares and parity terms, S3 forms the hit and the longest match, S4 the three-way choice.
-     - Run r05 after the ECO (extracted): S2 567.0, S3 571.1, S4 494.1 ps, spread 77.0 ps: passes (scripts/check_targets.tcl). Run r04 gave a spread of 47.8 ps
+     - Run r06 after the ECO (extracted): S2 568.2, S3 565.1, S4 492.7 ps, spread 75.4 ps: passes (scripts/check_targets.tcl). Run r04 gave a spread of 47.8 ps
    * - R9
      - A grid without M7 straps dropped about 9% against 3%.
      - Serious
      - Sparse M7 straps join M6 to M8, with widened cut pitches.
-     - Sign-off ir check on run r05: 1.99% on VDD and 2.41% on VSS against 3%: passes, with an M7 strap pair added at each east and west core edge. Run r04 failed with 4.72% and 5.39% at the macro flush with the east edge, 11 to 20 um beyond the last M7 pair
+     - Sign-off ir check on run r06: 1.99% on VDD and 2.41% on VSS against 3%: passes, with an M7 strap pair added at each east and west core edge. Run r04 failed with 4.72% and 5.39% at the macro flush with the east edge, 11 to 20 um beyond the last M7 pair
    * - R10
      - The cell limit of 96,000 lets the size check allow 144,000 synthesized cells.
      - Serious as reported
      - Not changed: the limit is a ceiling. The table count steers the size, and each run reports placed cells against 48,000.
-     - Runs s01 and p03: 36,309 synthesized and 35,819 placed cells at eight tables. At freeze the limit is 48,000, so the size check allows 72,000 synthesized cells against the frozen netlist's 34,226 (run r05)
+     - Runs s01 and p03: 36,309 synthesized and 35,819 placed cells at eight tables. At freeze the limit is 48,000, so the size check allows 72,000 synthesized cells against the frozen netlist's 34,226 (run r06)
    * - R11
      - At eight tagged tables the macro row is wider than the core.
      - Minor

@@ -1,16 +1,16 @@
 jubbah-itp integration notes
 ============================
 
-``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip places 96 copies, one for each core. Each copy contains ten 128 x 64 two-port register-file macros (``fakeregfile_128x64``) and, in run r05, 34,226 standard cells at synthesis and 38,081 placed after the ECO. The die is 185.76 x 92.88 um with its long edges north and south, and the core is 177.12 x 88.56 um from (4.32, 2.16) to (181.44, 90.72) um. The outline has been fixed since the RTL freeze (doc/plan.rst, RTL freeze).
+``jubbah_itp`` is the indirect target predictor of one core, hardened as a flat ASAP7 block for 850 MHz at the SS corner (0.63 V, 100 C). The chip places 96 copies, one for each core. Each copy contains ten 128 x 64 two-port register-file macros (``fakeregfile_128x64``) and, in run r06, 34,226 standard cells at synthesis and 37,285 placed after the ECO. The die is 185.76 x 92.88 um with its long edges north and south, and the core is 177.12 x 88.56 um from (4.32, 2.16) to (181.44, 90.72) um. The outline has been fixed since the RTL freeze (doc/plan.rst, RTL freeze).
 
-The hand-off design is the ECO database of run r05. ``signoff run signoff/jubbah_itp.toml`` gave SIGNOFF PASS on it in the ``func`` and ``shift`` modes at SS, TT and FF (runs/r05-signed-off.rst, runs/r05-limits-at-freeze.rst). Every figure below comes from run r05. The kit's model of the register file has a typical corner only, and every figure that depends on it is marked as an estimate.
+The hand-off design is the ECO database of run r06, a rebuild from placement of the same frozen netlist. ``signoff run signoff/jubbah_itp.toml`` gave SIGNOFF PASS on it in the ``func`` and ``shift`` modes at SS, TT and FF (runs/r06-closure.rst), and its main figures are recorded in runs/signoff.csv. Every figure below comes from run r06 unless another run is named. The kit's model of the register file has a typical corner only, and every figure that depends on it is marked as an estimate.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into build/views/ from the ECO database. It depends on ``make eco``, which first builds every stage that is out of date. build/flow/results/asap7/jubbah_itp/ is shortened to RESULTS below.
 
-.. list-table:: Views of run r05
+.. list-table:: Views of run r06
    :header-rows: 1
 
    * - View
@@ -44,20 +44,51 @@ Views
      - flow/constraints/func.sdc and flow/constraints/shift.sdc
      - committed
 
-Each Liberty model is written by its own OpenROAD process, which loads that corner alone, so that the fast model does not take the slow clock-to-output. The models are written with ideal input drivers, so no driving cell is counted into their arcs, and the chip adds its own. Their arcs include the block's clock tree, which the models also state as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``apb_pclk``. They carry no power (see Power).
+Each Liberty model is written by its own OpenROAD process, which loads that corner alone, so that the fast model does not take the slow clock-to-output. Their arcs include the block's clock tree, which the models also state as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``apb_pclk``. They carry no power (see Power). How the chip must use them is given in Using the timing models, below.
 
 The written SDC holds the ``func`` mode with every number resolved. Each port budget in it refers to the clock pin of a register near the mean arrival of its tree (``-reference_pin``). No SDC of ``shift`` is written. The committed func.sdc and shift.sdc source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) and can be read only where that command is installed.
 
-The abstract blocks M1 to M9 over the whole die, so the chip routes nothing across the block. The kit's register file is an abstract without layout, and the GDS holds an empty cell named ``fakeregfile_128x64`` where each macro stands. The chip's final GDS merge must supply that cell. ``make checks`` also runs scripts/check_views.py, which reads the views back against the ECO database.
+The abstract blocks M1 to M9 over the whole die, so the chip routes nothing across the block. The kit's register file is an abstract without layout, and the GDS holds an empty cell named ``fakeregfile_128x64`` where each macro stands. The chip's final GDS merge must supply that cell.
 
-Sign-off's DRC ran the deck on 38 of the die's 190 windows in run r05. The 20,555 markers that it found lie in 15 rules that stock blocks break too, and were not judged. The kit has no antenna rules, so no antenna check was made.
+``make checks`` runs scripts/check_views.py, which reads the LEF, both Liberty models and the written SDC back against the ECO database and its extracted parasitics. On run r06 it passed all 50 of its items. Every arc of both models lay within 0.0 ps of the block's own timing, and the written SDC gave the same worst slacks as func.sdc to within 0.8 ps.
+
+Sign-off's DRC ran the deck on 38 of the die's 190 windows in run r06. The 20,619 markers that it found lie in 15 rules that stock blocks break too, and were not judged. The kit has no antenna rules, so no antenna check was made.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The models carry the block's own sign-off timing. The 5% OCV on cells and nets and the 10% on the register file are already inside every setup, hold and clock-to-output arc. The arcs are computed with ideal input drivers, so no driving cell is counted in them, and the chip adds its own drivers. The chip must not derate the model's arcs again. Where it derates globally, the derate must be set back to 1.0 on the model cell (for example ``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on the instance, and ``-cell_check`` as well if the chip derates checks). The clock-tree latency arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) are left nominal.
+
+Each model holds one clock-to-output table for each arc. The slow model (SS) holds the late arrival and is used for setup. The fast model (FF) holds the early arrival and is used for hold. A hold check at SS through the slow model is therefore optimistic by the spread between the late and the early arrival at SS, which on run r05's views ranged from 23 ps on ``apb_prdata`` to 219 ps on ``fetch_hist_ready``. A hold check at SS at the chip level needs flat timing with the SDC view, the routed netlist and the SPEF.
+
+The clock-to-output tables are exact at the 10 fF load of the budgets and approximate at other loads. The table gives the model's delay minus the block's own, as measured on run r05's views when the models were made. A negative figure at SS is optimistic for setup, and a positive figure at FF is optimistic for hold. Outputs should be loaded near 10 fF, or the difference must be budgeted.
+
+.. list-table:: Clock-to-output of the models against the block (run r05's views)
+   :header-rows: 1
+
+   * - Output load
+     - Model minus block at SS (ps)
+     - Model minus block at FF (ps)
+   * - 1.44 fF
+     - -24.3 to -8.2
+     - -11.0 to -4.3
+   * - 10 fF
+     - 0.0
+     - 0.0
+   * - 46 fF
+     - -3.7 to +13.4
+     - +1.7 to +11.1
+
+Input slew is not modelled. Every arc is taken at 0 ps of slew at its ports, the clocks included. On run r05's views a slew of 20 ps at ``clk`` or ``apb_pclk`` raised the block's clock-to-output by about 6 ps at SS and 4 ps at FF, and a slew of 60 ps by about 16 ps and 9 ps. The chip must budget this for the clock slew that it delivers.
+
+The resets carry no arcs, because both are asynchronous and are released through synchronizers inside the block. Neither do ``scan_en`` and ``scan_mode``, which func.sdc holds at 0. In run r06 the inputs that drive nothing (``apb_paddr[1:0]``, ``apb_pwdata[31:4]``, ``fetch_req_pc[1:0]`` and ``res_pc[1:0]``) have no setup or hold arc, and the outputs that are tied off (``apb_prdata[7:4]`` and ``apb_prdata[31:16]``) have no clock-to-output arc. ``VDD`` and ``VSS`` are ``pg_pin`` groups, and the area of the cell is that of the die, 17,253.4 um2.
 
 Pins
 ----
 
-flow/scripts/pin_place.tcl places every port on the edge that faces its neighbour, spread evenly over its span and snapped to the routing tracks. North and south pins are on M5, 0.024 um wide and 0.192 um deep. West and east pins are on M4, 0.192 um deep and 0.024 um wide. Within a group the ports are sorted by name and then by bit, bit 0 first, from west to east on the north and south edges and from south to north on the west and east edges. The spans are the pin centres in the LEF abstract of run r05. The function of each port is given in doc/interface.rst, Ports.
+flow/scripts/pin_place.tcl places every port on the edge that faces its neighbour, spread evenly over its span and snapped to the routing tracks. North and south pins are on M5, 0.024 um wide and 0.192 um deep. West and east pins are on M4, 0.192 um deep and 0.024 um wide. Within a group the ports are sorted by name and then by bit, bit 0 first, from west to east on the north and south edges and from south to north on the west and east edges. The spans are the pin centres in the LEF abstract of run r06. The function of each port is given in doc/interface.rst, Ports.
 
-.. list-table:: Pins of run r05
+.. list-table:: Pins of run r06
    :header-rows: 1
    :widths: 14 40 8 7 20 11
 
@@ -113,9 +144,9 @@ flow/scripts/pin_place.tcl places every port on the edge that faces its neighbou
 Port budgets
 ------------
 
-Every budget is the delay outside the block and counts from the mean clock arrival at the block's registers. The inputs must be driven no weaker than BUFx4_ASAP7_75t_R, and each output drives at most 10 fF. The minimum delay of every port is 0. The table gives the worst slack that sign-off found in ``func`` in run r05 at an endpoint whose worst path starts or ends at a port of the group. Sign-off reports one path for each endpoint, so a port path that is not the worst path of its endpoint is not seen here. Such a path still has at least the block's worst slack (setup +21.2 ps at SS, hold +10.0 ps at FF in run r05).
+Every budget is the delay outside the block and counts from the mean clock arrival at the block's registers. The inputs must be driven no weaker than BUFx4_ASAP7_75t_R, and each output drives at most 10 fF. The minimum delay of every port is 0. The table gives the worst slack that sign-off found in ``func`` in run r06 at an endpoint whose worst path starts or ends at a port of the group. Sign-off reports one path for each endpoint, so a port path that is not the worst path of its endpoint is not seen here. Such a path still has at least the block's worst slack (setup +26.6 ps at SS, hold +2.2 ps at FF in run r06).
 
-.. list-table:: Port budgets and worst slack in ``func`` (sign-off, run r05)
+.. list-table:: Port budgets and worst slack in ``func`` (sign-off, run r06)
    :header-rows: 1
 
    * - Ports
@@ -128,75 +159,75 @@ Every budget is the delay outside the block and counts from the mean clock arriv
    * - ``fetch_*`` inputs
      - ``clk``
      - 530 in
-     - +31.9
-     - +41.7
-     - +318.4
-     - +16.0
+     - +29.6
+     - +13.0
+     - +344.5
+     - +6.4
    * - ``fetch_req_ready``, ``fetch_hist_ready``
      - ``clk``
      - 590 out
-     - +135.3
-     - +150.4
-     - +307.9
-     - +80.8
+     - +140.0
+     - +148.0
+     - +310.2
+     - +77.4
    * - ``pred_*``
      - ``clk``
      - 590 out
-     - +295.6
-     - +104.0
-     - +419.7
-     - +51.0
+     - +295.5
+     - +107.3
+     - +417.2
+     - +51.8
    * - ``res_*`` inputs
      - ``clk``
      - 640 in
-     - +59.6
-     - +53.8
-     - +259.4
-     - +10.3
+     - +58.0
+     - +40.5
+     - +263.1
+     - +8.6
    * - ``res_ready``
      - ``clk``
      - 640 out
-     - +174.0
-     - +161.8
-     - +323.4
-     - +81.7
+     - +186.7
+     - +152.9
+     - +331.0
+     - +74.6
    * - ``apb_*`` inputs
      - ``pclk``
      - 4,000 in
-     - +5,531.2
-     - +42.7
-     - +5,735.6
-     - +14.6
+     - +5,527.6
+     - +32.9
+     - +5,733.6
+     - +9.4
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4,000 out
-     - +5,782.2
-     - +97.2
-     - +5,870.6
-     - +46.7
+     - +5,782.4
+     - +97.1
+     - +5,870.8
+     - +46.6
    * - ``scan_in``
      - ``clk``
      - 588 in
-     - +310.3
-     - +22.8
-     - +409.9
-     - +16.2
+     - +295.9
+     - +13.2
+     - +398.2
+     - +8.0
    * - ``scan_out``
      - ``clk``
      - 588 out
-     - +259.6
-     - +131.3
-     - +388.4
-     - +66.1
+     - +264.1
+     - +129.3
+     - +389.7
+     - +63.5
 
-The narrowest setup margin at a port in run r05 is +31.9 ps at SS, from ``fetch_hist_tag[2]`` to ``u_records.report_ready``. ``fetch_stall`` is the one input that is not registered at the port. It drives the clock gates of the prediction stages and the read enables of the macros within the same 530 ps, and its worst setup slack in run r05 is +44.2 ps at SS, at the S3 clock gate. At the read enables of the macros it is +161.8 ps at SS, an estimate.
+The narrowest setup margin at a port in run r06 is +29.6 ps at SS, from ``fetch_hist_tag[0]`` to ``u_records.report_ready``. ``fetch_stall`` is the one input that is not registered at the port. It drives the clock gates of the prediction stages and the read enables of the macros within the same 530 ps, and its worst setup slack in run r06 is +53.4 ps at SS, at the S3 clock gate. At the read enables of the macros it is +163.2 ps at SS, an estimate.
 
 ``rst_n`` and ``apb_presetn`` are asynchronous and have no budget. Each is bounded to 1,176 ps up to its reset synchronizer. The scan ports carry nothing in ``func``, and half the core cycle on each side keeps their wires timed. In ``shift`` every port has 4,000 ps.
 
 Clocks
 ------
 
-.. list-table:: Clock arrival at the block's registers (run r05)
+.. list-table:: Clock arrival at the block's registers (run r06)
    :header-rows: 1
 
    * - Clock
@@ -209,51 +240,51 @@ Clocks
    * - ``clk``
      - SS
      - 9,770
-     - 267.8
-     - 316.9
-     - 361.9
-     - 94.0
+     - 266.8
+     - 313.1
+     - 359.1
+     - 92.4
    * - ``clk``
      - TT
      - 9,770
-     - 195.5
-     - 231.9
-     - 260.8
-     - 65.3
+     - 195.2
+     - 229.3
+     - 262.0
+     - 66.8
    * - ``clk``
      - FF
      - 9,770
-     - 154.8
-     - 184.2
-     - 211.5
-     - 56.8
+     - 154.9
+     - 182.3
+     - 213.1
+     - 58.2
    * - ``pclk``
      - SS
      - 51
-     - 62.0
-     - 62.9
-     - 70.1
+     - 61.9
+     - 62.7
+     - 70.0
      - 8.1
    * - ``pclk``
      - TT
      - 51
      - 45.1
-     - 46.0
-     - 49.4
+     - 45.9
+     - 49.3
      - 4.2
    * - ``pclk``
      - FF
      - 51
-     - 35.9
-     - 36.7
+     - 35.8
+     - 36.6
      - 37.9
      - 2.1
 
-The SS and FF rows are those of the flow's final report of the ECO database (build/flow/reports/asap7/jubbah_itp/eco/6_final_clock_tree.rpt), and sign-off's timing of the same database gives the same figures. The flow does not time TT, and the TT rows are taken from sign-off's clock arrival at every register at TT. The clock pins of the macros are not counted. They are clocked ahead of their registers, between 267 and 316 ps at SS in run r05.
+The SS and FF rows are those of the flow's final report of the ECO database (build/flow/reports/asap7/jubbah_itp/eco/6_final_clock_tree.rpt), and sign-off's timing of the same database gives the same figures. The flow does not time TT, and the TT rows are taken from sign-off's clock arrival at every register at TT. The clock pins of the macros are not counted. They are clocked ahead of their registers, between 265 and 312 ps at SS in run r06.
 
-Every port budget counts from the mean arrival, so the chip's clock tree must treat the ``clk`` pin of each copy as a sink that already carries 316.9 ps at SS, 231.9 ps at TT and 184.2 ps at FF, and ``apb_pclk`` as one that carries 62.9, 46.0 and 36.7 ps (run r05). The registers of the fetch unit and the back end that face the block must be balanced to that mean, not to the block's pin. Sign-off holds the block's registers on port paths within 58.8 ps of the mean, and in run r05 they lie within 30.1 ps at SS, 26.5 ps at TT and 24.9 ps at FF for ``clk`` and within 0.9 ps for ``pclk``.
+Every port budget counts from the mean arrival, so the chip's clock tree must treat the ``clk`` pin of each copy as a sink that already carries 313.1 ps at SS, 229.3 ps at TT and 182.3 ps at FF, and ``apb_pclk`` as one that carries 62.7, 45.9 and 36.6 ps (run r06). The registers of the fetch unit and the back end that face the block must be balanced to that mean, not to the block's pin. Sign-off holds the block's registers on port paths within 58.8 ps of the mean, and in run r06 they lie within 33.2 ps at SS, 29.3 ps at TT and 27.6 ps at FF for ``clk`` and within 0.9 ps for ``pclk``.
 
-In ``shift`` one tester clock at 100 MHz (10,000 ps) drives both clock ports. shift.sdc declares it on each port with the same waveform, as ``tester`` on ``clk`` and ``tester_pclk`` on ``apb_pclk``, so the registers of both trees are timed together while the ``apb_*`` ports count their budgets from the ``pclk`` tree and the rest from the ``clk`` tree. The SDC takes the two pins to see the same edge, with only the clock uncertainty between them. The chip must deliver them in phase, and skew that it adds between them was not analysed. Uncertainty and derates are those of ``func``. In run r05 sign-off gave ``shift`` a setup slack of +235.8 ps at SS and a hold slack of +10.0 ps at FF.
+In ``shift`` one tester clock at 100 MHz (10,000 ps) drives both clock ports. shift.sdc declares it on each port with the same waveform, as ``tester`` on ``clk`` and ``tester_pclk`` on ``apb_pclk``, so the registers of both trees are timed together while the ``apb_*`` ports count their budgets from the ``pclk`` tree and the rest from the ``clk`` tree. The SDC takes the two pins to see the same edge, with only the clock uncertainty between them. The chip must deliver them in phase, and skew that it adds between them was not analysed. Uncertainty and derates are those of ``func``. In run r06 sign-off gave ``shift`` a setup slack of +243.5 ps at SS and a hold slack of +2.2 ps at FF.
 
 Resets and interface rules
 --------------------------
@@ -281,25 +312,25 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the east edge. The tester drives both clock ports from the tester clock, holds ``scan_en`` and ``scan_mode`` at 1 and holds ``rst_n`` and ``apb_presetn`` at 1 (released) while it shifts. ``scan_en`` high selects the scan input of every flop and opens every clock gate. ``scan_mode`` high bypasses the two reset synchronizers, so that the resets act straight from their pins. In ``func`` both must be 0. Sign-off times ``func`` and ``shift`` only, and no capture cycle is timed.
 
-Every chain starts and ends on a ``clk`` flop. In run r05 chain 0 holds 1,226 flops and chains 1 to 7 hold 1,227 each, 9,815 in all. Among its flops, chain 1 holds the 48 ``pclk`` flops as one run between two lockup latches (``scan_lockup_1_609`` and ``scan_lockup_1_658``), each clocked by the flop before it. Each scan flop takes its scan input from the QN output of the one before it, so the data is inverted at every flop. The two reset synchronizer flops of each domain are not scanned. The chains were stitched again in the order of the clock trees, which keeps neighbours in a chain on one clock leaf.
+Every chain starts and ends on a ``clk`` flop. In run r06 chain 0 holds 1,226 flops and chains 1 to 7 hold 1,227 each, 9,815 in all. Among its flops, chain 1 holds the 48 ``pclk`` flops as one run between two lockup latches (``scan_lockup_1_609`` and ``scan_lockup_1_658``), each clocked by the flop before it. Each scan flop takes its scan input from the QN output of the one before it, so the data is inverted at every flop. The two reset synchronizer flops of each domain are not scanned. The chains were stitched again in the order of the clock trees, which keeps neighbours in a chain on one clock leaf.
 
-The order is written to scan_chains.txt (see Views), one line for each flop or lockup latch in shift order from ``scan_in``, with the chain, the position, ``flop`` or ``lockup``, the instance and its clock port. scripts/scan_shift.py shifted all eight chains of the run r05 ECO netlist without a wrong bit.
+The order is written to scan_chains.txt (see Views), one line for each flop or lockup latch in shift order from ``scan_in``, with the chain, the position, ``flop`` or ``lockup``, the instance and its clock port. scripts/scan_shift.py shifted all eight chains of the run r06 ECO netlist without a wrong bit.
 
 Supply and IR drop
 ------------------
 
-The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid (flow/scripts/pdn.tcl), each 1.6 um wide and running the height of the core, from y = 2.151 to 90.729 um. Each net has one strap in every 10.8 um. In run r05 the 17 ``VSS`` straps span x = 6.22 to 7.82 um up to 179.02 to 180.62 um, and the 16 ``VDD`` straps x = 9.42 to 11.02 um up to 171.42 to 173.02 um. Below them the M8 straps run across the core, also 1.6 um wide with 1.6 um spacing and one pair in every 10.8 um, and are not pins. No signal is routed on M8 or M9.
+The block has one supply, ``VDD`` with ``VSS``, and no power domains. Its supply pins are the M9 straps of its grid (flow/scripts/pdn.tcl), each 1.6 um wide and running the height of the core, from y = 2.151 to 90.729 um. Each net has one strap in every 10.8 um. In run r06 the 17 ``VSS`` straps span x = 6.22 to 7.82 um up to 179.02 to 180.62 um, and the 16 ``VDD`` straps x = 9.42 to 11.02 um up to 171.42 to 173.02 um. Below them the M8 straps run across the core, also 1.6 um wide with 1.6 um spacing and one pair in every 10.8 um, and are not pins. No signal is routed on M8 or M9.
 
-The specification allows a static drop of 3% on each rail. Sign-off computes it at TT (0.70 V, where 3% is 21 mV) with the power of the workload below. In run r05 the block drops 1.99% (13.9 mV) on ``VDD`` and 2.41% (16.9 mV) on ``VSS``, both at the macro of ``g_table[5]`` near (63.4, 47.2) um. These figures are estimates, because they count each macro at 7.2 mW (see Power). They assume ideal feed points, with ``VDD`` fed over its 16 pin shapes on M9 and ``VSS`` over its 17, each along its whole length. The chip grid must therefore connect to every strap.
+The specification allows a static drop of 3% on each rail. Sign-off computes it at TT (0.70 V, where 3% is 21 mV) with the power of the workload below. In run r06 the block drops 1.99% (13.9 mV) on ``VDD`` and 2.41% (16.9 mV) on ``VSS``, both at the macro of ``g_table[5]`` near (63.4, 47.2) um. These figures are estimates, because they count each macro at 7.2 mW (see Power). They assume ideal feed points, with ``VDD`` fed over its 16 pin shapes on M9 and ``VSS`` over its 17, each along its whole length. The chip grid must therefore connect to every strap.
 
-The drop of the chip grid adds to that of the block. If the chip holds the sum to the same 3%, its own grid may drop at most 1.01% (7.1 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` up to these pins, by the figures of run r05. Dynamic drop was not analysed.
+The drop of the chip grid adds to that of the block. If the chip holds the sum to the same 3%, its own grid may drop at most 1.01% (7.1 mV) on ``VDD`` and 0.59% (4.1 mV) on ``VSS`` up to these pins, by the figures of run r06. Dynamic drop was not analysed.
 
 Power
 -----
 
 Sign-off computes power at TT with extracted parasitics, on the activity of the testbench's ``workload`` run (one prediction and one update per cycle, ``clk`` at 850 MHz and ``apb_pclk`` at 100 MHz). The activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT on the workload (sign-off, run r05)
+.. list-table:: Power at TT on the workload (sign-off, run r06)
    :header-rows: 1
 
    * - Part
@@ -315,51 +346,51 @@ Sign-off computes power at TT with extracted parasitics, on the activity of the 
      - 25.00
      - 2,400.0
    * - Clock tree
-     - 5.31
-     - 509.6
+     - 5.29
+     - 508.3
    * - Registers
      - 6.41
-     - 615.1
+     - 615.6
    * - Logic
-     - 3.17
-     - 304.2
+     - 3.07
+     - 294.4
    * - Total, estimate
-     - 86.97
-     - 8,348.9
+     - 86.86
+     - 8,338.3
 
 The specification takes 2.5 mW for each macro as an estimate (``power.macro_mw.fakeregfile_128x64 = 2.5`` in the locked limits), 25 mW for the ten. The kit's Liberty model of ``fakeregfile_128x64`` does carry power, however. It gives an internal power of 1.345 on every rising and every falling edge of ``rclk`` and of ``wclk``, 0.013 on each transition of the data, mask, address and enable pins, and a leakage of 128.9 uW. Almost all of it is clock power. Four edges of 1.345 pJ in every 1,176 ps cycle make 4.57 mW for each macro, whatever the macro reads or writes.
 
-Sign-off's power analysis reads that model and then adds the 2.5 mW of the limits to each macro. In its table of instance power for run r05 (power/instances.tsv in the sign-off output folder) each macro takes 4.70 to 4.71 mW, of which 4.57 mW is internal, 0.13 mW leakage and less than 0.01 mW switching. The ten come to 47.08 mW, and the 25 mW of the limits bring them to 72.08 mW. The same 25 mW lifts the 61.97 mW of that table to the total of 86.97 mW, and the IR drop analysis counts each macro at the same 7.20 to 7.21 mW. The macro figure therefore rests on the kit's typical-only model and on the assumed 2.5 mW. It is an estimate, and so is the total.
+Sign-off's power analysis reads that model and then adds the 2.5 mW of the limits to each macro. In its table of instance power for run r06 (power/instances.tsv in the sign-off output folder) each macro takes 4.70 to 4.71 mW, of which 4.57 mW is internal, 0.13 mW leakage and less than 0.01 mW switching. The ten come to 47.08 mW, and the 25 mW of the limits bring them to 72.08 mW. The same 25 mW lifts the 61.86 mW of that table to the total of 86.86 mW, and the IR drop analysis counts each macro at the same 7.20 to 7.21 mW. The macro figure therefore rests on the kit's typical-only model and on the assumed 2.5 mW. It is an estimate, and so is the total.
 
-The standard cells alone take 14.88 mW for each copy and 1,428.9 mW for 96 copies in run r05. Power at SS and FF, in ``shift`` and at peak activity was not measured.
+The standard cells alone take 14.77 mW for each copy and 1,418.3 mW for 96 copies in run r06. Power at SS and FF, in ``shift`` and at peak activity was not measured.
 
 Area
 ----
 
-One copy takes the die of 185.76 x 92.88 um, 17,253.4 um2 in run r05, inside the goal of 17,253.0 to 17,253.5 um2 that the locked limits set at the RTL freeze. 96 copies take 1,656,326 um2 (1.656 mm2), with no spacing between copies counted. The core is 15,685.7 um2, the standard cells take 6,444.5 um2 and the ten macros 2,809.0 um2.
+One copy takes the die of 185.76 x 92.88 um, 17,253.4 um2 in run r06, inside the goal of 17,253.0 to 17,253.5 um2 that the locked limits set at the RTL freeze. 96 copies take 1,656,326 um2 (1.656 mm2), with no spacing between copies counted. The core is 15,685.7 um2, the standard cells take 6,386.4 um2 and the ten macros 2,809.0 um2.
 
 Stage balance and fanout
 ------------------------
 
-The specification holds the worst setup slacks of the stages after the macro read within 100 ps of each other, and every register in the prediction path and the history unit to at most 24 loads, both after routing. scripts/check_targets.tcl measured them on the ECO database of run r05 with its extracted parasitics.
+The specification holds the worst setup slacks of the stages after the macro read within 100 ps of each other, and every register in the prediction path and the history unit to at most 24 loads, both after routing. scripts/check_targets.tcl measured them on the ECO database of run r06 with its extracted parasitics.
 
-.. list-table:: Stage balance and register fanout (scripts/check_targets.tcl, run r05)
+.. list-table:: Stage balance and register fanout (scripts/check_targets.tcl, run r06)
    :header-rows: 1
 
    * - Figure
-     - Run r05
+     - Run r06
      - Limit
    * - S2 worst setup slack
-     - 567.0 ps, estimate
+     - 568.2 ps, estimate
      -
    * - S3 worst setup slack
-     - 571.1 ps
+     - 565.1 ps
      -
    * - S4 worst setup slack
-     - 494.1 ps
+     - 492.7 ps
      -
    * - Spread of S2 to S4
-     - 77.0 ps, estimate
+     - 75.4 ps, estimate
      - at most 100 ps
    * - Largest register fanout
      - 14 loads (``u_history.restore_group[1].hist_restore_idle``)

@@ -38,7 +38,7 @@ Parameters
      - 4, 8, 16
      - 4, 16
 
-The design count is 8. The first synthesis (run s01) gave 32,529 cells at six tagged tables and 36,309 at eight, and eight comes nearest the first estimate of 48,000 placed cells. At freeze the estimate is corrected to the measured size at eight tagged tables: about 34,000 synthesized cells (34,226) and 38,000 placed cells (38,081 after the ECO, run r05). Nothing was padded or cut to meet either figure. The cell limit of the sign-off configuration is 48,000, so its size check allows 72,000 synthesized cells.
+The design count is 8. The first synthesis (run s01) gave 32,529 cells at six tagged tables and 36,309 at eight, and eight comes nearest the first estimate of 48,000 placed cells. At freeze the estimate is corrected to the measured size at eight tagged tables: about 34,000 synthesized cells (34,226) and 38,000 placed cells (38,081 after the ECO in run r05, 37,285 in run r06). Nothing was padded or cut to meet either figure. The cell limit of the sign-off configuration is 48,000, so its size check allows 72,000 synthesized cells.
 
 Notation
 --------
@@ -457,11 +457,11 @@ The grid is built by flow/scripts/pdn.tcl. Every layer carries a VDD and a VSS s
      - 2.16
      - 0.6
 
-M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 crosses M6 at every pitch (20 rows). M6 and M8 are both horizontal and never meet, and sparse M7 straps join them. The M7 straps take about 5% of the M7 tracks, which otherwise carry signals. The regular pitch leaves its last pair near x = 161 um, so one more pair stands 1.08 um inside each of the east and west core edges, over the outer macros of the band; the floorplan of run r05 has 10 VDD and 10 VSS straps on M7. Over each macro the M5 straps are 2.16 um apart, which gives every M4 supply stripe of the macro about four crossings, and they continue into M6.
+M1 and M2 are followpins on the row boundaries, joined to M5 by via stacks. M5 crosses M6 at every pitch (20 rows). M6 and M8 are both horizontal and never meet, and sparse M7 straps join them. The M7 straps take about 5% of the M7 tracks, which otherwise carry signals. The regular pitch leaves its last pair near x = 161 um, so one more pair stands 1.08 um inside each of the east and west core edges, over the outer macros of the band; the floorplan of runs r05 and r06 has 10 VDD and 10 VSS straps on M7. Over each macro the M5 straps are 2.16 um apart, which gives every M4 supply stripe of the macro about four crossings, and they continue into M6.
 
 The via arrays that the grid generator builds by default break the V6 spacing rule and the wide-wire rules on V8 of the deck. The M6 to M7 connection is therefore made with a cut pitch of 0.078 um and the M8 to M9 connection with 0.114 um.
 
-The M9 straps are the supply pins of the block (16 for VDD and 17 for VSS in run r05) and its feed points. The static drop must stay within 3% of the supply on each rail. Sign-off counts each macro at the internal and leakage power of its Liberty model (about 4.7 mW at 850 MHz in run r05, nearly all of it the four clock edges of each cycle) plus the 2.5 mW of the specification's assumption, about 7.2 mW in all. Both parts rest on the register file's typical-only model, so the drop is an estimate. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, dropped 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core: the regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed. With an M7 pair over each edge of the macro band (table above), run r05 drops 1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro near the middle of the band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
+The M9 straps are the supply pins of the block (16 for VDD and 17 for VSS in run r06) and its feed points. The static drop must stay within 3% of the supply on each rail. Sign-off counts each macro at the internal and leakage power of its Liberty model (about 4.7 mW at 850 MHz in run r06, nearly all of it the four clock edges of each cycle) plus the 2.5 mW of the specification's assumption, about 7.2 mW in all. Both parts rest on the register file's typical-only model, so the drop is an estimate. Sign-off computes power and drop at the typical corner, where 3% of 0.70 V is 21 mV. Run r04, the first routed database, dropped 4.72% on VDD and 5.39% on VSS, over the limit, at the macro flush with the east edge of the core: the regular M7 pitch left its last pair about 11 to 20 um west of that macro, which M6 alone then fed. With an M7 pair over each edge of the macro band (table above), runs r05 and r06 drop 1.99% on VDD and 2.41% on VSS, worst at g_table[5]'s macro near the middle of the band. The grid without M7 straps that the plan first drew was estimated at about 9% in review, which is why the straps were added (R9 of the design review).
 
 Clocks and timing budgets
 -------------------------
@@ -548,7 +548,7 @@ The scan ports carry nothing in ``func``. Half the core cycle on each side keeps
 Macro read and the stages after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model gives a read delay of 218 ps from ``rclk`` and a setup and a hold of 50 ps on the address and enable pins. With the late derate of 10% the read takes 240 ps. S2 therefore starts 240 ps after the macro clock and has 1,176 - 240 - 35 = 901 ps, plus the time by which the macro clock runs early (below), for the wire to the channel, the partial compares, the parity terms and the setup of its registers. S3 and S4 begin at a register and have the full cycle less uncertainty. The worst setup slacks of S2, S3 and S4 must lie within 100 ps of each other after routing. At six tables the placement p02 gave 758.8, 506.6 and 415.9 ps (343 ps apart), and the RTL then moved work from S3 and S4 into S2. At eight tables, after routing and the ECO of run r05, they are 567.0, 571.1 and 494.1 ps (77.0 ps apart).
+The model gives a read delay of 218 ps from ``rclk`` and a setup and a hold of 50 ps on the address and enable pins. With the late derate of 10% the read takes 240 ps. S2 therefore starts 240 ps after the macro clock and has 1,176 - 240 - 35 = 901 ps, plus the time by which the macro clock runs early (below), for the wire to the channel, the partial compares, the parity terms and the setup of its registers. S3 and S4 begin at a register and have the full cycle less uncertainty. The worst setup slacks of S2, S3 and S4 must lie within 100 ps of each other after routing. At six tables the placement p02 gave 758.8, 506.6 and 415.9 ps (343 ps apart), and the RTL then moved work from S3 and S4 into S2. At eight tables, after routing and the ECO of run r06, they are 568.2, 565.1 and 492.7 ps (75.4 ps apart).
 
 The macro clock pins are taken off the clock nets before the tree is built, because the tree builder would give them a tree of their own that runs well ahead of the registers. Each macro then gets its own buffer, fed from the register tree two levels above the leaf nearest to its pins (MACRO_CLOCK_LEVELS). The macros are clocked about one buffer ahead of their registers. S1 gives up that buffer delay to S2, and the address and enable pins gain it as hold margin.
 
@@ -592,7 +592,51 @@ In ``shift`` the tester holds ``rst_n`` and ``apb_presetn`` released, which shif
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 10 ps for hold; with 5 ps, hold missed by 0.44 ps at FF after extraction (run r04). Every clock net is routed on the default rule. With trunks at twice the default width and spacing, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes); without the rule, run r04 routed clean.
+The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. Hold misses that extraction reveals after routing are left to the ECO, which times the routed database on sign-off's own view (ECO, below). Every clock net is routed on the default rule. With trunks at twice the default width and spacing, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes); without the rule, run r04 routed clean.
+
+Hold repair by class
+~~~~~~~~~~~~~~~~~~~~
+
+Every hold buffer is a BUFx2_ASAP7_75t_R, because the flow's dont-use list leaves no smaller buffer or delay cell. scripts/hold_classes.tcl counts them by the endpoint that each one serves, on the extracted parasitics of the routed database (the clock-tree database on placement parasitics):
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - r05, clock-tree stage (10 ps)
+     - r05, routed
+     - r06, clock-tree stage (5 ps)
+     - r06, routed
+   * - port paths
+     - 777
+     - 852
+     - 691
+     - 748
+   * - functional flop inputs
+     - 512
+     - 667
+     - 278
+     - 357
+   * - macro inputs
+     - 378
+     - 381
+     - 271
+     - 276
+   * - scan inputs
+     - 146
+     - 173
+     - 33
+     - 41
+   * - total
+     - 1,813
+     - 2,073
+     - 1,273
+     - 1,422
+
+The ECO then added 151 buffers in run r05, on the flow's stale view, and 13 in run r06.
+
+Port paths take the most, and nearly all of them lie on four 46-bit buses that run from the port straight into a register with no logic between (``fetch_req_pc``, ``fetch_hist_target``, ``res_pc`` and ``res_target``, 148 to 177 buffers each at the clock-tree stage of run r06). Each such input launches at the early arrival of the register that the budget counts from, with no common clock path credited, while its register captures at its late arrival. At FF the two differ by about 10% of the 182 ps insertion delay before any lateness of the register, and the input also needs the 10 ps hold uncertainty and the flop's hold time, so each bit takes three to four buffers. That follows from the port budgets (minimum delay 0 from the mean arrival) and the 5% derates, and stays. The functional flop inputs are short paths between registers on different leaves. The macro inputs follow from the register file model's 50 ps hold on its write data, address and enables. The scan inputs fell furthest with the margin, from 146 to 33, because almost every scan link needs only a few ps.
+
 
 Scan
 ----
@@ -608,7 +652,7 @@ Stitched by location alone, most neighbours in a chain sit on different leaves o
 ECO
 ---
 
-After the GDS, flow/scripts/eco.tcl reads the routed database with its extracted parasitics at both corners. If setup, hold, slew, capacitance or fanout misses remain, it repairs them with the resizer (design rules first, then setup and hold at the flow's margins), legalizes the new and resized cells with every other cell locked, strips the wires of each net on a changed cell and routes those nets globally again. The detailed route then runs in a session of its own (flow/scripts/eco_route.tcl). On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch; in run r05 it did so on the SE pin of an unchanged scan flop with no new cell within 2 um. The Makefile then runs the route again in a new session with that pin's net stripped of its wires too, up to six rounds, and the stage fails if the router leaves any violation. The ECO variant (RESULTS/eco) is the hand-off design. With no misses, the routed database is passed on unchanged.
+After the GDS, flow/scripts/eco.tcl reads the routed database with its extracted parasitics at both corners, then the committed flow.sdc, then the parasitics again. Every port budget counts from the register nearest the mean clock arrival, which the SDC chooses as it is read, so reading it after the parasitics puts the ECO's port paths where sign-off puts them. Up to run r05 the ECO and the final report read the SDC written at the clock-tree stage, whose register had been chosen on placement parasitics, and their port hold differed from sign-off's by up to 9.6 ps at SS (runs/r05-timing-correlation.rst). The final report now times each corner in a session of its own, as sign-off does, and agrees with it to 0.0 ps on the worst ten endpoints of every corner in ``func``. If setup, hold, slew, capacitance or fanout misses remain, the ECO repairs them with the resizer (design rules first, then setup and hold to a margin of 2 ps and the distance of the budgets' register from the mean, 2.1 ps in all in run r06). The 2 ps cover the one difference left between its view and sign-off's: with both corners loaded, the SDC counts the port budgets from one register for both corners, whose early arrival differed from that of sign-off's register by 1.2 ps at SS in run r05 and 1.3 ps at FF in run r06. A database passes on unchanged only when its slack in the ECO's view is at least the margin. The resizer leaves estimated parasitics on nets that it tried and left unchanged, which hid a hold miss of 2.5 ps on ``res_kill`` in run r06, so the ECO then reads the parasitics again and puts one hold buffer in front of every endpoint still short of the margin, for up to four rounds. It legalizes the new and resized cells with every other cell locked, strips the wires of each net on a changed cell and routes those nets globally again. The detailed route then runs in a session of its own (flow/scripts/eco_route.tcl). On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch; in run r05 it did so on the SE pin of an unchanged scan flop with no new cell within 2 um. The Makefile then runs the route again in a new session with that pin's net stripped of its wires too, up to six rounds, and the stage fails if the router leaves any violation. The ECO variant (RESULTS/eco) is the hand-off design. With no misses, the routed database is passed on unchanged.
 
 Sign-off
 --------

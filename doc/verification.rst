@@ -80,7 +80,7 @@ Each run also states goals that are checked on the model side, for instance that
 Runs
 ----
 
-The runs are listed in design.json in this order. In the sign-off run on r05 they took 1.1 s of simulation in Verilator together.
+The runs are listed in design.json in this order. In the sign-off run on r06 they took 1.0 s of simulation in Verilator together.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +128,9 @@ The review cases R8 to R11 concern timing, power and the floorplan and are cover
 Coverage and mutants
 --------------------
 
-The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync`` (467 of 467 lines and 157 of 157 branches counted by sign-off in run r05). It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
+The runs reach every line and every branch of the RTL but one, the ``scan_mode`` arm of ``itp_reset_sync`` (467 of 467 lines and 157 of 157 branches counted by sign-off in run r06). It is excluded in signoff/jubbah_itp.toml, because ``scan_mode`` is held at 0 in the ``func`` mode and the bypass is used only while the tester shifts.
 
-The default draw gave the results below in the sign-off run on r05. Mutants that a proof shows to change no output, and those set aside by rule because they change only a macro's idle pins or the scan mode, are redrawn and are not counted.
+The default draw gave the results below in the sign-off run on r06. Mutants that a proof shows to change no output, and those set aside by rule because they change only a macro's idle pins or the scan mode, are redrawn and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the clock-tree database of run r05 (chains in clock-tree order), at commit 11a8ca7, and every planted fault was caught.
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the ECO database of run r06 with that run's views, at commit fd22b3f, and every planted fault was caught (nine of nine).
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +191,15 @@ Project checks on planted faults
    * - scripts/check_shift_capture.tcl
      - ``scan_en`` held at 0 in place of shift.sdc's 1
      - caught: ``FAIL u_update.u1_write_parity[8]$_DFF_P_/D: u_update.u1_write_parity[8]$_DFF_P_/SE is '0' in shift mode, not 1``
+   * - scripts/check_views.py
+     - one LEF pin moved by 1.08 um (tests/cases/view_faults.py lef_pin)
+     - caught: ``FAIL lef signal pins: res_pc[3] at M5 14.664 0, database M5 13.584 0``
+   * - scripts/check_views.py
+     - the setup arc of ``fetch_stall`` removed from the slow model (view_faults.py liberty_arc)
+     - caught: ``FAIL liberty slow setup and hold arcs: fetch_stall setup missing``
+   * - scripts/check_views.py
+     - the rise setup arc of ``fetch_stall`` moved by 5 ps in the slow model (view_faults.py liberty_shift)
+     - caught: ``1 of 204 arcs off, the largest fetch_stall rise, model 225.9 ps, block 220.9 ps, difference +5.0 ps``
    * - flow/scripts/core_size.tcl
      - a utilization target of 50% against the fixed outline
      - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
@@ -200,7 +209,7 @@ The floorplan checks (scripts/check_floorplan.tcl, scripts/check_place_reports.p
 Gate-level runs and equivalence
 -------------------------------
 
-The sign-off command runs every test of the testbench on the synthesized netlist and on the final netlist, each from three random initial states and from all ones. In run r05 all 88 of these runs passed. It also proves the final netlist equal to the synthesized netlist and to the RTL. Both proofs are made with ``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out[0]`` to ``scan_out[7]`` out. The bench, the gate-level runs and the proofs therefore never check the scan outputs or the shift path. scripts/scan_shift.py checks them instead, by a shift through every chain of the netlist, and it passed all eight chains of the r05 ECO netlist. The timing of the shift path is checked by sign-off in the ``shift`` mode.
+The sign-off command runs every test of the testbench on the synthesized netlist and on the final netlist, each from three random initial states and from all ones. In run r06 all 88 of these runs passed. It also proves the final netlist equal to the synthesized netlist and to the RTL. Both proofs are made with ``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out[0]`` to ``scan_out[7]`` out. The bench, the gate-level runs and the proofs therefore never check the scan outputs or the shift path. scripts/scan_shift.py checks them instead, by a shift through every chain of the netlist, and it passed all eight chains of the r06 ECO netlist. The timing of the shift path is checked by sign-off in the ``shift`` mode.
 
 Bench change after the first routed database
 --------------------------------------------

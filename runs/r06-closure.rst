@@ -173,4 +173,4 @@ Against run r05
 
 Hold at FF is now 2.2 ps because the ECO repairs to what sign-off needs instead of 10 ps on a view 5.7 ps too pessimistic at FF.
 
-Not checked in this run: ``make checks-selftest`` (run on r05's databases with the same scripts, 8 of 8 caught), and a rebuild from an empty build folder, which the release run does.
+``make checks-selftest`` on the ECO database and its views caught all nine planted faults (5 min 26 s), the new view faults among them: a LEF pin moved, a setup arc removed, and a setup arc moved by 5 ps. Not checked in this run: a rebuild from an empty build folder, which the release run does.
