@@ -149,3 +149,14 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,285
      - 6,386.4
      - r06-closure.rst
+   * - 1.0
+     - release, commit f41ead4 (tag v1.0), clean clone, empty build folder
+     - every stage, views, sign-off, project checks and ``signoff run --release``
+     - +26.6 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,285
+     - 6,386.4
+     - release-1.0.rst
