@@ -35,7 +35,6 @@ Verdicts
    PASS  slack        39 of 39 items passed
    PASS  goals        6 of 6 items passed
    PASS  record       19 of 19 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   faults       no [[fault]] is listed for this run
    SIGNOFF PASS jubbah_itp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
