@@ -3,19 +3,38 @@ SHELL := /usr/bin/env bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# GRADE=1000 builds the 1.0 GHz grade in folders of its own; empty is the
+# 850 MHz design of version 1.0
+GRADE ?=
+ifeq ($(GRADE),)
+FLOW_CONFIG := flow/config.mk
+CONSTRAINTS_DIR := flow/constraints
+GRADE_FILES :=
+SIGNOFF_NAME := jubbah_itp
+FLOW_WORK := $(CURDIR)/build/flow
+else
+include flow/grade_$(GRADE)/grade.mk
+FLOW_CONFIG := flow/grade_$(GRADE)/config.mk
+CONSTRAINTS_DIR := flow/grade_$(GRADE)
+GRADE_FILES := flow/grade_$(GRADE)/grade.mk flow/grade_$(GRADE)/config.mk
+SIGNOFF_NAME := jubbah_itp_$(GRADE)
+FLOW_WORK := $(CURDIR)/build/flow_$(GRADE)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))
+
 include flow/synth.mk
 
-FLOW_WORK := $(CURDIR)/build/flow
 STAMPS := $(FLOW_WORK)/stamps
 RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/base
 REPORTS := $(FLOW_WORK)/reports/asap7/jubbah_itp/base
 LOGS := $(FLOW_WORK)/logs/asap7/jubbah_itp/base
 ORFS := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # shift.sdc is read by sign-off alone, so it is no input of any stage
-FLOW_FILES := flow/config.mk flow/synth.mk flow/constraints/flow.sdc flow/constraints/func.sdc
+FLOW_FILES := flow/config.mk flow/synth.mk $(CONSTRAINTS_DIR)/flow.sdc $(CONSTRAINTS_DIR)/func.sdc $(GRADE_FILES)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_FILES) \
 	flow/scripts/core_size.tcl flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/write_sdc.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
@@ -50,11 +69,18 @@ define stage
 endef
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts route gds eco signoff ci clean-flow
+.PHONY: all synth floorplan place cts route gds eco signoff ci clean-flow grade-1000 signoff-1000
 all: eco
 
+# the 1.0 GHz grade
+grade-1000:
+	$(MAKE) --no-print-directory GRADE=1000 eco
+
+signoff-1000:
+	$(MAKE) --no-print-directory GRADE=1000 signoff
+
 synth:
-	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk)
+	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk $(GRADE_FILES))
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS))
@@ -78,7 +104,7 @@ eco: gds
 # target fails if either does.
 signoff: eco views
 	status=0; \
-	signoff run signoff/jubbah_itp.toml -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -86,6 +112,9 @@ ci: place
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run signoff/jubbah_itp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
+	$(MAKE) --no-print-directory GRADE=1000 synth
+	signoff run signoff/jubbah_itp_1000.toml -j 4 --only lock,design --out build/ci/grade_1000
+	signoff run signoff/jubbah_itp_1000.toml -j 4 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
 	scripts/reset_xcheck.sh
 
 # stage recipes, run unconditionally
@@ -174,6 +203,8 @@ clean-flow:
 CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(dir $(CHECK_DB))6_final.spef))
 .PHONY: checks checks-selftest
+checks checks-selftest: export FLOW_CONSTRAINTS_DIR = $(CURDIR)/$(CONSTRAINTS_DIR)
+checks-selftest: export VIEWS_DIR
 checks:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
 	status=0; \
@@ -181,7 +212,8 @@ checks:
 	python3 scripts/scan_shift.py $(CHECK_DB) || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
-	python3 scripts/check_views.py $(VIEWS_DIR) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
+	python3 scripts/check_views.py $(VIEWS_DIR) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) || status=1; \
 	exit $$status
 
 checks-selftest:
@@ -199,22 +231,29 @@ checks-selftest:
 
 # hand-off views of the final (ECO) database: GDS, LEF, Liberty at SS and FF,
 # routed netlist, SPEF, SDC
-VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_FROM = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
-	VIEWS_SDC=$(CURDIR)/flow/constraints/func.sdc VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
+	VIEWS_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
 .PHONY: views
 views: eco
+	rm -f $(VIEWS_DIR)/*.lib
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
 	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
 	ls -l $(VIEWS_DIR)
+
+# geometry of the hand-off GDS against another build's (GDS_REFERENCE=path)
+PYTHON_EXE ?= python3
+.PHONY: gds-compare
+gds-compare:
+	@test -n "$(GDS_REFERENCE)" || { echo "FAIL gds-compare: GDS_REFERENCE is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_compare.py $(GDS_REFERENCE) $(ECO_RESULTS)/6_final.gds
 
 # the flow's worst endpoints against a sign-off run's, per mode and corner,
 # with the flow's parasitics; CORRELATION_ORDER=written reads the database's
 # written SDC before the SPEF, as the flow's reports did up to run r05
 CORRELATION_DB ?= $(ECO_RESULTS)/6_final.odb
-CORRELATION_SIGNOFF ?= $(CURDIR)/build/signoff/jubbah_itp
+CORRELATION_SIGNOFF ?= $(CURDIR)/build/signoff/$(SIGNOFF_NAME)
 CORRELATION_ORDER ?= committed
-CORRELATION_WORK ?= $(CURDIR)/build/checks/correlation/$(CORRELATION_ORDER)
+CORRELATION_WORK ?= $(CURDIR)/build/checks/correlation$(if $(GRADE),_$(GRADE))/$(CORRELATION_ORDER)
 CORRELATION_VIEWS = $(if $(filter written,$(CORRELATION_ORDER)),func/SS func/FF,func/SS func/TT func/FF shift/SS shift/TT shift/FF)
 .PHONY: correlation
 correlation:
@@ -223,9 +262,9 @@ correlation:
 	for view in $(CORRELATION_VIEWS); do \
 		mode=$${view%/*}; corner=$${view#*/}; \
 		if [ $(CORRELATION_ORDER) = written ]; then sdc=$(dir $(CORRELATION_DB))6_final.sdc; \
-		elif [ $$mode = func ]; then sdc=$(CURDIR)/flow/constraints/flow.sdc; \
-		else sdc=$(CURDIR)/flow/constraints/shift.sdc; fi; \
-		FLOW_CONSTRAINTS_DIR=$(CURDIR)/flow/constraints scripts/timing_correlation.tcl $(CORRELATION_DB) \
+		elif [ $$mode = func ]; then sdc=$(CURDIR)/$(CONSTRAINTS_DIR)/flow.sdc; \
+		else sdc=$(CURDIR)/$(CONSTRAINTS_DIR)/shift.sdc; fi; \
+		FLOW_CONSTRAINTS_DIR=$(CURDIR)/$(CONSTRAINTS_DIR) scripts/timing_correlation.tcl $(CORRELATION_DB) \
 			$(dir $(CORRELATION_DB))6_final.spef $$sdc $$corner $(CORRELATION_ORDER) \
 			$(CORRELATION_WORK)/$${mode}_$$corner.tsv > $(CORRELATION_WORK)/$${mode}_$$corner.log 2>&1 & \
 	done; \

@@ -22,11 +22,11 @@ Views
    * - LEF abstract
      - build/views/jubbah_itp.lef
      - ``make views``
-   * - Liberty at SS (0.63 V, 100 C)
-     - build/views/jubbah_itp_slow.lib
+   * - Liberty at SS (0.63 V, 100 C), early and late
+     - build/views/jubbah_itp_ss_early.lib and build/views/jubbah_itp_ss_late.lib
      - ``make views``
-   * - Liberty at FF (0.77 V, 0 C)
-     - build/views/jubbah_itp_fast.lib
+   * - Liberty at FF (0.77 V, 0 C), early and late
+     - build/views/jubbah_itp_ff_early.lib and build/views/jubbah_itp_ff_late.lib
      - ``make views``
    * - SDC of ``func`` with plain numbers
      - build/views/jubbah_itp.sdc
@@ -44,13 +44,13 @@ Views
      - flow/constraints/func.sdc and flow/constraints/shift.sdc
      - committed
 
-Each Liberty model is written by its own OpenROAD process, which loads that corner alone, so that the fast model does not take the slow clock-to-output. Their arcs include the block's clock tree, which the models also state as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``apb_pclk``. They carry no power (see Power). How the chip must use them is given in Using the timing models, below.
+The two Liberty models of a corner are written by one OpenROAD process, which loads that corner alone, so that no model takes the clock-to-output of another corner. Their arcs include the block's clock tree, which the models also state as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``apb_pclk``. They carry no power (see Power). How the chip must use them is given in Using the timing models, below.
 
 The written SDC holds the ``func`` mode with every number resolved. Each port budget in it refers to the clock pin of a register near the mean arrival of its tree (``-reference_pin``). No SDC of ``shift`` is written. The committed func.sdc and shift.sdc source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) and can be read only where that command is installed.
 
 The abstract blocks M1 to M9 over the whole die, so the chip routes nothing across the block. The kit's register file is an abstract without layout, and the GDS holds an empty cell named ``fakeregfile_128x64`` where each macro stands. The chip's final GDS merge must supply that cell.
 
-``make checks`` runs scripts/check_views.py, which reads the LEF, both Liberty models and the written SDC back against the ECO database and its extracted parasitics. On run r06 it passed all 50 of its items. Every arc of both models lay within 0.0 ps of the block's own timing, and the written SDC gave the same worst slacks as func.sdc to within 0.8 ps.
+``make checks`` runs scripts/check_views.py, which reads the LEF, the four Liberty models and the written SDC back against the ECO database and its extracted parasitics. Each late model is held to the block's latest timing at its corner and each early model to the earliest, every arc within 1% or 0.5 ps, whichever is larger. On the views written from run r06's ECO database it passed all 93 of its items. Every arc of the four models lay within 0.0 ps of the block's own timing, and the written SDC gave the same worst slacks as func.sdc to within 0.8 ps.
 
 Sign-off's DRC ran the deck on 38 of the die's 190 windows in run r06. The 20,619 markers that it found lie in 15 rules that stock blocks break too, and were not judged. The kit has no antenna rules, so no antenna check was made.
 
@@ -59,29 +59,72 @@ Using the timing models
 
 The models carry the block's own sign-off timing. The 5% OCV on cells and nets and the 10% on the register file are already inside every setup, hold and clock-to-output arc. The arcs are computed with ideal input drivers, so no driving cell is counted in them, and the chip adds its own drivers. The chip must not derate the model's arcs again. Where it derates globally, the derate must be set back to 1.0 on the model cell (for example ``set_timing_derate -cell_delay -early 1.0 -late 1.0`` on the instance, and ``-cell_check`` as well if the chip derates checks). The clock-tree latency arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) are left nominal.
 
-Each model holds one clock-to-output table for each arc. The slow model (SS) holds the late arrival and is used for setup. The fast model (FF) holds the early arrival and is used for hold. A hold check at SS through the slow model is therefore optimistic by the spread between the late and the early arrival at SS, which on run r05's views ranged from 23 ps on ``apb_prdata`` to 219 ps on ``fetch_hist_ready``. A hold check at SS at the chip level needs flat timing with the SDC view, the routed netlist and the SPEF.
+Each corner has an early and a late model. The two hold the same setup and hold arcs on the inputs and differ only in their clock-to-output tables, which give the block's latest arrival in the late model and its earliest in the early model.
 
-The clock-to-output tables are exact at the 10 fF load of the budgets and approximate at other loads. The table gives the model's delay minus the block's own, as measured on run r05's views when the models were made. A negative figure at SS is optimistic for setup, and a positive figure at FF is optimistic for hold. Outputs should be loaded near 10 fF, or the difference must be budgeted.
+.. list-table:: Timing models
+   :header-rows: 1
 
-.. list-table:: Clock-to-output of the models against the block (run r05's views)
+   * - File
+     - Corner
+     - Clock-to-output
+     - Read by the chip for
+   * - jubbah_itp_ss_late.lib
+     - SS
+     - latest arrival
+     - setup at SS (``-max``)
+   * - jubbah_itp_ss_early.lib
+     - SS
+     - earliest arrival
+     - hold at SS (``-min``)
+   * - jubbah_itp_ff_late.lib
+     - FF
+     - latest arrival
+     - setup at FF (``-max``)
+   * - jubbah_itp_ff_early.lib
+     - FF
+     - earliest arrival
+     - hold at FF (``-min``)
+
+The chip must read both models of every corner that it times, the late one for maximum delay and the early one for minimum delay. In OpenSTA, for example, the SS corner is read as follows:
+
+.. code-block:: tcl
+
+   read_liberty -max jubbah_itp_ss_late.lib
+   read_liberty -min jubbah_itp_ss_early.lib
+
+Read alone, one model serves both checks with the same table. The late model alone makes hold optimistic by the spread between the late and the early arrival, and the early model alone makes setup optimistic by the same amount. In run r06 the spread at SS ranged from 23.4 ps on ``apb_prdata[2]`` to 211.6 ps on ``fetch_hist_ready``, and at FF from 12.3 ps to 115.7 ps on the same outputs. Read as above in OpenSTA with a netlist of one instance and propagated clocks, the SS pair gave ``fetch_hist_ready`` an arrival of 713.4 ps for setup and 501.9 ps for hold, against the block's 713.2 ps and 501.6 ps (run r06, by hand).
+
+Release 1.0 delivered one model per corner, jubbah_itp_slow.lib (the late model at SS) and jubbah_itp_fast.lib (the early model at FF). Those names are no longer written, so that a chip script that still reads them stops at the missing file instead of timing hold at SS through a late model. ``make views`` removes every Liberty file from the views folder before writing, and scripts/check_views.py fails on any Liberty file beside the four.
+
+The clock-to-output tables are exact at the 10 fF load of the budgets and approximate at other loads. The table gives the model's delay minus the block's own. A negative figure in a late model is optimistic for setup, and a positive figure in an early model is optimistic for hold. Outputs should be loaded near 10 fF, or the difference must be budgeted. The figures were measured by hand on run r06's ECO database with its SPEF, in one OpenSTA session for each corner and load, because a load changed within a session was not fully taken into account.
+
+.. list-table:: Clock-to-output of the models against the block (run r06)
    :header-rows: 1
 
    * - Output load
-     - Model minus block at SS (ps)
-     - Model minus block at FF (ps)
+     - SS late (ps)
+     - SS early (ps)
+     - FF late (ps)
+     - FF early (ps)
    * - 1.44 fF
-     - -24.3 to -8.2
-     - -11.0 to -4.3
+     - +0.8 to +3.5
+     - -1.1 to +1.0
+     - +0.8 to +2.5
+     - -0.2 to +1.3
    * - 10 fF
      - 0.0
      - 0.0
+     - 0.0
+     - 0.0
    * - 46 fF
-     - -3.7 to +13.4
-     - +1.7 to +11.1
+     - -13.7 to -3.2
+     - -3.7 to +3.0
+     - -11.7 to -2.6
+     - -6.6 to +0.5
 
 Input slew is not modelled. Every arc is taken at 0 ps of slew at its ports, the clocks included. On run r05's views a slew of 20 ps at ``clk`` or ``apb_pclk`` raised the block's clock-to-output by about 6 ps at SS and 4 ps at FF, and a slew of 60 ps by about 16 ps and 9 ps. The chip must budget this for the clock slew that it delivers.
 
-The resets carry no arcs, because both are asynchronous and are released through synchronizers inside the block. Neither do ``scan_en`` and ``scan_mode``, which func.sdc holds at 0. In run r06 the inputs that drive nothing (``apb_paddr[1:0]``, ``apb_pwdata[31:4]``, ``fetch_req_pc[1:0]`` and ``res_pc[1:0]``) have no setup or hold arc, and the outputs that are tied off (``apb_prdata[7:4]`` and ``apb_prdata[31:16]``) have no clock-to-output arc. ``VDD`` and ``VSS`` are ``pg_pin`` groups, and the area of the cell is that of the die, 17,253.4 um2.
+The resets carry no arcs, because both are asynchronous and are released through synchronizers inside the block. Neither do ``scan_en`` and ``scan_mode``, which func.sdc holds at 0. In run r06 the inputs that drive nothing (``apb_paddr[1:0]``, ``apb_pwdata[31:4]``, ``fetch_req_pc[1:0]`` and ``res_pc[1:0]``) have no setup or hold arc, and the outputs that are tied off (``apb_prdata[7:4]`` and ``apb_prdata[31:16]``) have no clock-to-output arc. In all four models ``VDD`` and ``VSS`` are ``pg_pin`` groups, and the area of the cell is that of the die, 17,253.4 um2.
 
 Pins
 ----

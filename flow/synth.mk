@@ -28,11 +28,14 @@ FLOW_VT := LVT SLVT
 # chains for the stitch hook
 SCAN_CHAINS := 8
 
-SYNTH_DIR := build/synth
+# a speed grade sets its own folder, period and design file first
+SYNTH_DIR ?= build/synth
+SYNTH_PERIOD_PS ?= 1176
+SYNTH_DESIGN ?= design.json
 SYNTH_NETLIST := $(SYNTH_DIR)/jubbah_itp.synth.v
 SYNTH_REPORT := $(SYNTH_DIR)/jubbah_itp.synth.rpt
-SYNTH_RTL := $(SYNTH_ROOT)/design.json $(addprefix $(SYNTH_ROOT)/,$(shell cd $(SYNTH_ROOT) && \
-	python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SYNTH_RTL := $(SYNTH_ROOT)/$(SYNTH_DESIGN) $(addprefix $(SYNTH_ROOT)/,$(shell cd $(SYNTH_ROOT) && \
+	python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))'))
 
 $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_ROOT)/flow/synth.tcl $(SYNTH_ROOT)/flow/synth.mk
 	mkdir -p $(SYNTH_DIR)
@@ -40,5 +43,6 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_ROOT)/flow/synth.tcl $(SYNTH_ROOT)/flow/s
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 	SYNTH_TIE_HI="$(SYNTH_TIE_HI)" SYNTH_TIE_LO="$(SYNTH_TIE_LO)" \
 	SYNTH_ABC_DRIVER="$(SYNTH_ABC_DRIVER)" SYNTH_ABC_LOAD_FF="$(SYNTH_ABC_LOAD_FF)" \
+	SYNTH_PERIOD_PS="$(SYNTH_PERIOD_PS)" SYNTH_DESIGN="$(SYNTH_DESIGN)" \
 	SYNTH_DIR="$(SYNTH_DIR)" SYNTH_NETLIST="$(SYNTH_NETLIST)" SYNTH_REPORT="$(SYNTH_REPORT)" \
 	TMPDIR=/tmp yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl

@@ -1,7 +1,7 @@
 yosys -import
 
 set top jubbah_itp
-set design [exec python3 -c {import json; d = json.load(open("design.json")); print(" ".join(d["files"]))}]
+set design [exec python3 -c {import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))} $::env(SYNTH_DESIGN)]
 set kit_libs $::env(SYNTH_LIB_FILES)
 set macro_libs $::env(SYNTH_MACRO_LIB_FILES)
 
@@ -52,7 +52,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(SYNTH_ABC_DRIVER)"
 puts $handle "set_load $::env(SYNTH_ABC_LOAD_FF)"
 close $handle
-abc {*}$liberty {*}$dont_use -constr $constraints -D 1176 \
+abc {*}$liberty {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS) \
     -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
 # clean up

@@ -24,7 +24,11 @@ if {![info exists ::env(CHECK_ARGS)] || [llength $::env(CHECK_ARGS)] ni {1 2}} {
 }
 set database [file normalize [lindex $::env(CHECK_ARGS) 0]]
 set scan_en_override [lindex $::env(CHECK_ARGS) 1]
-set sdc_file $project/flow/constraints/shift.sdc
+if {[info exists ::env(FLOW_CONSTRAINTS_DIR)]} {
+  set sdc_file [file normalize $::env(FLOW_CONSTRAINTS_DIR)/shift.sdc]
+} else {
+  set sdc_file $project/flow/constraints/shift.sdc
+}
 foreach file [list $database $sdc_file] {
   if {![file isfile $file]} {
     error "missing input $file"
@@ -56,6 +60,7 @@ foreach vt {LVT SLVT RVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $database
 read_sdc $sdc_file
+puts "constraints: $sdc_file"
 if {$scan_en_override ne ""} {
   set_case_analysis $scan_en_override [get_ports scan_en]
   puts "note scan_en held at $scan_en_override for this run"

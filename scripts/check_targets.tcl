@@ -19,7 +19,11 @@ if {![info exists ::env(CHECK_ARGS)] || [llength $::env(CHECK_ARGS)] ni {1 2}} {
 }
 set database [file normalize [lindex $::env(CHECK_ARGS) 0]]
 set parasitics [lindex $::env(CHECK_ARGS) 1]
-set sdc_file $project/flow/constraints/func.sdc
+if {[info exists ::env(FLOW_CONSTRAINTS_DIR)]} {
+  set sdc_file [file normalize $::env(FLOW_CONSTRAINTS_DIR)/func.sdc]
+} else {
+  set sdc_file $project/flow/constraints/func.sdc
+}
 foreach file [concat $database $parasitics $sdc_file] {
   if {![file isfile $file]} {
     error "missing input $file"
@@ -120,6 +124,7 @@ if {$parasitics ne ""} {
 }
 puts "database $database"
 puts "parasitics: $source; clock tree: [expr {$::clock_tree_built ? "built" : "ideal"}]"
+puts "constraints: $sdc_file"
 puts ""
 puts [format "%-20s %-58s %-26s %s" target figure limit result]
 

@@ -12,9 +12,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "check_views.tcl"
-FUNC_SDC = ROOT / "flow" / "constraints" / "func.sdc"
-SIGNOFF = ROOT / "build" / "signoff" / "jubbah_itp" / "timing" / "func"
 CORNERS = {"slow": "SS", "fast": "FF"}
+# each model's corner and the side of the block's timing that it carries
+MODELS = {"ss_early": ("slow", "min"), "ss_late": ("slow", "max"), "ff_early": ("fast", "min"), "ff_late": ("fast", "max")}
 PARTS = ("lef", "liberty", "timing", "sdc")
 TIMEOUT = 1800
 
@@ -231,17 +231,17 @@ def netlist_buses(netlist):
     return buses
 
 
-def check_liberty(corner, path, netlist, logs):
-    item = f"liberty {corner}"
-    error, _ = run(["sta", "-no_splash", "-exit", str(logs / f"sta_read_{corner}.tcl")], logs / f"sta_read_{corner}.log")
-    text = (logs / f"sta_read_{corner}.log").read_text(errors="replace") if error is None else ""
+def check_liberty(name, path, netlist, logs):
+    item = f"liberty {name}"
+    error, _ = run(["sta", "-no_splash", "-exit", str(logs / f"sta_read_{name}.tcl")], logs / f"sta_read_{name}.log")
+    text = (logs / f"sta_read_{name}.log").read_text(errors="replace") if error is None else ""
     problems = [line for line in text.splitlines() if re.search(r"\berror\b", line, re.I)]
     warnings = sum(1 for line in text.splitlines() if "Warning" in line or "WARNING" in line)
     result(error is None and not problems and "read done" in text, f"{item} read by OpenSTA",
            error or (problems[0] if problems else f"{path.name}, {warnings} warnings"))
 
-    json_path = logs / f"yosys_{corner}.json"
-    error, _ = run(["yosys", "-q", "-p", f"read_liberty -lib {path}; write_json {json_path}"], logs / f"yosys_{corner}.log")
+    json_path = logs / f"yosys_{name}.json"
+    error, _ = run(["yosys", "-q", "-p", f"read_liberty -lib {path}; write_json {json_path}"], logs / f"yosys_{name}.log")
     yosys_ports = None
     if error is None:
         modules = json.loads(json_path.read_text())["modules"]
@@ -283,8 +283,8 @@ def check_liberty(corner, path, netlist, logs):
     return model
 
 
-def check_arcs(corner, model, netlist, clocks):
-    item = f"liberty {corner}"
+def check_arcs(name, model, netlist, clocks):
+    item = f"liberty {name}"
     arcs = model["arcs"]
 
     def kinds(name):
@@ -343,7 +343,7 @@ def check_arcs(corner, model, netlist, clocks):
 
 
 # A model without the footprint, or with none, would leave the chip's area short.
-def check_area(corner, model, layout):
+def check_area(name, model, layout):
     die = [int(value) for value in select(layout, "die")[0]]
     dbu = int(select(layout, "dbu")[0][0])
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
@@ -351,7 +351,7 @@ def check_area(corner, model, layout):
         area = float(model["area"])
     except (TypeError, ValueError):
         area = None
-    result(area is not None and abs(area - die_area) < 0.001, f"liberty {corner} area",
+    result(area is not None and abs(area - die_area) < 0.001, f"liberty {name} area",
            f"{model['area'] or 'none'} um2, die {die_area:.4f} um2")
 
 
@@ -538,15 +538,16 @@ def check_lef(path, layout, netlist):
 
 # timing of the ports against the model
 
-def check_model_timing(corner, model, netlist, timing, clocks):
-    early = corner == "fast"
+def check_model_timing(label, model, netlist, timing, clocks):
+    early = MODELS[label][1] == "min"
     inputs, outputs = {}, {}
     for name, rf, side, figure, clock, flag in select(timing["records"], "input"):
         key = (name, rf, side, clock)
         if key not in inputs or float(figure) > inputs[key][0]:
             inputs[key] = (float(figure), flag == "1", None)
-    for name, rf, figure, clock, flag, load in select(timing["records"], "output"):
-        outputs[(name, rf, "clock-to-output", clock)] = (float(figure), flag == "1", float(load))
+    for name, rf, side, figure, clock, flag, load in select(timing["records"], "output"):
+        if side == MODELS[label][1]:
+            outputs[(name, rf, "clock-to-output", clock)] = (float(figure), flag == "1", float(load))
 
     def model_value(name, related, kind, table, load):
         for r, k, tables in model["arcs"].get(name, []):
@@ -554,11 +555,11 @@ def check_model_timing(corner, model, netlist, timing, clocks):
                 return table_value(tables[table], load)
         return None
 
-    for label, direction, pattern, clock in INTERFACES:
-        members = {name for name, (side, loads, value) in netlist.items() if interface(name, side)[0] == label}
+    for group, direction, pattern, clock in INTERFACES:
+        members = {name for name, (side, loads, value) in netlist.items() if interface(name, side)[0] == group}
         sides = ("setup", "hold") if direction == "input" else ("clock-to-output",)
         for side in sides:
-            item = f"model {corner} {label} {side}"
+            item = f"model {label} {group} {side}"
             arcs = []
             for (name, rf, kind, source), (block, flag, load) in (inputs | outputs).items():
                 if kind != side or name not in members:
@@ -579,7 +580,7 @@ def check_model_timing(corner, model, netlist, timing, clocks):
             if not arcs:
                 result(False, item, f"no timed path from any of {len(members)} ports")
                 continue
-            # at FF the earliest output is the worst for the chip's hold
+            # in an early model the earliest output is the worst for the chip's hold
             worst = (min if early and direction == "output" else max)(arcs)
             wrong = sorted((arc for arc in arcs if arc[1]), key=lambda arc: arc[2])
             figure = f"{'earliest' if early and direction == 'output' else 'worst'} bit {worst[3]}; "
@@ -593,15 +594,15 @@ def check_model_timing(corner, model, netlist, timing, clocks):
             result(not wrong, item, figure)
 
 
-def signoff_slack(corner, side):
-    report = SIGNOFF / CORNERS[corner] / f"{side}.rpt"
+def signoff_slack(signoff, corner, side):
+    report = signoff / "timing" / "func" / CORNERS[corner] / f"{side}.rpt"
     if not report.is_file():
-        return ""
+        return f"; no sign-off report {report}"
     slacks = [float(value) for value in re.findall(r"^\s*(-?[\d.]+)\s+slack \(", report.read_text(errors="replace"), re.M)]
     return f"; sign-off {min(slacks) * 1000:+.1f} ps" if slacks else "; sign-off report without a slack line"
 
 
-def check_sdc(corner, flow, written, period):
+def check_sdc(corner, flow, written, period, signoff):
     limit = 0.02 * period
     for side in ("setup", "hold"):
         item = f"sdc {corner} {side}"
@@ -615,7 +616,7 @@ def check_sdc(corner, flow, written, period):
         difference = figures["written"][0] - figures["func"][0]
         result(abs(difference) <= limit, item,
                f"written SDC {figures['written'][0]:+.1f} ps, func.sdc {figures['func'][0]:+.1f} ps, difference "
-               f"{difference:+.1f} ps, limit {limit:.1f} ps{signoff_slack(corner, side)}"
+               f"{difference:+.1f} ps, limit {limit:.1f} ps{signoff_slack(signoff, corner, side)}"
                f"{estimate(figures['written'][1] or figures['func'][1])}")
 
 
@@ -625,9 +626,13 @@ def main():
     parser.add_argument("database", type=Path, help="database the views were written from")
     parser.add_argument("parasitics", type=Path, help="its SPEF")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "views")
+    parser.add_argument("--sdc", type=Path, default=ROOT / "flow" / "constraints" / "func.sdc",
+                        help="func.sdc of the views")
+    parser.add_argument("--signoff", type=Path, default=ROOT / "build" / "signoff" / "jubbah_itp",
+                        help="sign-off output folder of the database, for its worst slacks")
     parser.add_argument("--only", default=",".join(PARTS), help="some of " + ",".join(PARTS))
     args = parser.parse_args()
-    for name in ("views", "database", "parasitics", "work"):
+    for name in ("views", "database", "parasitics", "work", "sdc", "signoff"):
         setattr(args, name, getattr(args, name).resolve())
     parts = args.only.split(",")
     if not set(parts) <= set(PARTS):
@@ -640,9 +645,9 @@ def main():
     if "lef" in parts:
         files["lef"] = views / "jubbah_itp.lef"
     if set(parts) & {"liberty", "timing"}:
-        files.update({f"liberty {corner}": views / f"jubbah_itp_{corner}.lib" for corner in CORNERS})
+        files.update({f"liberty {name}": views / f"jubbah_itp_{name}.lib" for name in MODELS})
     if set(parts) & {"timing", "sdc"}:
-        files.update({"parasitics": args.parasitics, "sdc": views / "jubbah_itp.sdc", "func.sdc": FUNC_SDC})
+        files.update({"parasitics": args.parasitics, "sdc": views / "jubbah_itp.sdc", "func.sdc": args.sdc})
     missing = [f"{label} {path}" for label, path in files.items() if not path.is_file()]
     tools = [tool for tool in ("openroad", "sta", "yosys") if shutil.which(tool) is None]
     if missing or tools or "FLOW_HOME" not in os.environ:
@@ -650,10 +655,18 @@ def main():
                                           ([] if "FLOW_HOME" in os.environ else ["FLOW_HOME not set"])))
         return 1
 
-    clocks = dict(re.findall(r"create_clock\s+-name\s+(\S+)\s+.*\[get_ports\s+(\S+?)\]", FUNC_SDC.read_text()))
+    clocks = dict(re.findall(r"create_clock\s+-name\s+(\S+)\s+.*\[get_ports\s+(\S+?)\]", args.sdc.read_text()))
     if set(clocks) != {clock for *_, clock in INTERFACES}:
-        result(False, "clocks", f"func.sdc names {clocks}")
+        result(False, "clocks", f"{args.sdc} names {clocks}")
         return 1
+
+    # A model left from an earlier naming would be read by mistake.
+    if set(parts) & {"liberty", "timing"}:
+        found = {path.name for path in views.glob("*.lib")}
+        expected = {path.name for label, path in files.items() if label.startswith("liberty ")}
+        result(found == expected, "liberty files",
+               f"{' '.join(sorted(found - expected))} beside the models" if found - expected else
+               f"{' '.join(sorted(found))}")
 
     # sessions, two at a time with two threads each
     common = {"netlist": files["netlist"], "spef": args.parasitics}
@@ -661,13 +674,13 @@ def main():
             "netlist": ("netlist", dict(common, corner="slow"))}
     for corner in CORNERS if set(parts) & {"timing", "sdc"} else ():
         if "timing" in parts:
-            jobs[f"ports_{corner}"] = ("timing", dict(common, corner=corner, sdc=FUNC_SDC, drivers="ideal", ports="yes"))
+            jobs[f"ports_{corner}"] = ("timing", dict(common, corner=corner, sdc=args.sdc, drivers="ideal", ports="yes"))
         if "sdc" in parts:
-            jobs[f"func_{corner}"] = ("timing", dict(common, corner=corner, sdc=FUNC_SDC, drivers="sdc", ports="no"))
+            jobs[f"func_{corner}"] = ("timing", dict(common, corner=corner, sdc=args.sdc, drivers="sdc", ports="no"))
             jobs[f"written_{corner}"] = ("timing", dict(common, corner=corner, sdc=files["sdc"], drivers="sdc", ports="no"))
-    for corner in CORNERS:
-        (args.work / f"sta_read_{corner}.tcl").write_text(
-            f"read_liberty {views / f'jubbah_itp_{corner}.lib'}\nputs \"read done\"\n")
+    for name in MODELS:
+        (args.work / f"sta_read_{name}.tcl").write_text(
+            f"read_liberty {views / f'jubbah_itp_{name}.lib'}\nputs \"read done\"\n")
     with ThreadPoolExecutor(max_workers=2) as pool:
         futures = {name: pool.submit(session, step, args.work / f"{name}.log", **settings)
                    for name, (step, settings) in jobs.items()}
@@ -683,17 +696,17 @@ def main():
     if "lef" in parts:
         check_lef(files["lef"], sessions["layout"]["records"], netlist)
 
-    for corner in CORNERS:
+    for name, (corner, _) in MODELS.items():
         if not set(parts) & {"liberty", "timing"}:
             break
-        model = check_liberty(corner, files[f"liberty {corner}"], netlist, args.work)
+        model = check_liberty(name, files[f"liberty {name}"], netlist, args.work)
         if model is None:
             continue
         if "liberty" in parts:
-            check_arcs(corner, model, netlist, clocks)
-            check_area(corner, model, sessions["layout"]["records"])
+            check_arcs(name, model, netlist, clocks)
+            check_area(name, model, sessions["layout"]["records"])
         if "timing" in parts and not sessions[f"ports_{corner}"]["error"]:
-            check_model_timing(corner, model, netlist, sessions[f"ports_{corner}"], clocks)
+            check_model_timing(name, model, netlist, sessions[f"ports_{corner}"], clocks)
 
     if "sdc" in parts:
         for corner in CORNERS:
@@ -701,7 +714,7 @@ def main():
             if flow["error"] or written["error"]:
                 continue
             period = {name: float(value) for name, value in select(flow["records"], "clock")}.get("clk")
-            check_sdc(corner, flow, written, period)
+            check_sdc(corner, flow, written, period, args.signoff)
 
     took = ", ".join(f"{name} {outcome['seconds']:.0f} s" for name, outcome in sessions.items())
     print(f"views: {len(failures)} failed in {time.time() - start:.0f} s ({took})")

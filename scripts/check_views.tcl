@@ -139,9 +139,9 @@ foreach {side label} {max setup min hold} {
 # input drivers. For an input that is, per clock edge, the worst over its
 # endpoints of the data delay from the port less the capture clock latency
 # plus the library setup or hold. For an output it is the arrival from the
-# clock edge at the SDC's load, the latest at SS and the earliest at FF, where
-# the chip checks hold. Port delays and clock uncertainty are left out. Every
-# loaded input and every output is traced.
+# clock edge at the SDC's load, both the latest (late models) and the earliest
+# (early models). Port delays and clock uncertainty are left out. Every loaded
+# input and every output is traced.
 if {$::env(VIEWS_PORTS) eq "yes"} {
   foreach port [get_ports *] {
     if {[get_property $port direction] ne "input" || [loads $port] == 0} {
@@ -162,16 +162,17 @@ if {$::env(VIEWS_PORTS) eq "yes"} {
     }
   }
 
-  set side [dict get {slow max fast min} $corner]
   foreach port [get_ports *] {
     if {[get_property $port direction] ne "output"} {
       continue
     }
-    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $side]]
-    foreach rf {rise fall} {
-      foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1] {
-        record output [get_full_name $port] $rf [sta::time_sta_ui [$end data_arrival_time]] \
-          [get_name [get_property $end startpoint_clock]] [path_estimate $end] $load
+    foreach side {max min} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $side]]
+      foreach rf {rise fall} {
+        foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1] {
+          record output [get_full_name $port] $rf $side [sta::time_sta_ui [$end data_arrival_time]] \
+            [get_name [get_property $end startpoint_clock]] [path_estimate $end] $load
+        }
       }
     }
   }

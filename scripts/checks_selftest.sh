@@ -48,8 +48,8 @@ done
 "$project/scripts/check_shift_capture.tcl" "$database" 0 > "$work/shift_capture.log" 2>&1
 expect "check_shift_capture with scan_en at 0" "^FAIL .*/SE is '0' in shift mode" "$work/shift_capture.log" $?
 
-# hand-off views with one LEF pin moved, and one setup arc taken out of the slow model
-views=$project/build/views
+# hand-off views with one LEF pin moved, and one setup arc taken out of the SS late model
+views=${VIEWS_DIR:-$project/build/views}
 for fault in lef_pin liberty_arc; do
   python3 "$project/tests/cases/view_faults.py" $fault "$views" "$work/views_$fault" > "$work/${fault}_case.log" 2>&1
 done
@@ -58,13 +58,31 @@ python3 "$project/scripts/check_views.py" "$work/views_lef_pin" "$database" "$(d
 expect "check_views on a moved LEF pin" '^FAIL lef signal pins: .*res_pc\[3\] at ' "$work/check_views_lef_pin.log" $?
 python3 "$project/scripts/check_views.py" "$work/views_liberty_arc" "$database" "$(dirname "$database")/6_final.spef" \
   --only liberty --work "$work/views_liberty_arc_run" > "$work/check_views_liberty_arc.log" 2>&1
-expect "check_views on a missing setup arc" '^FAIL liberty slow setup and hold arcs: .*fetch_stall setup' \
+expect "check_views on a missing setup arc" '^FAIL liberty ss_late setup and hold arcs: .*fetch_stall setup' \
   "$work/check_views_liberty_arc.log" $?
 python3 "$project/tests/cases/view_faults.py" liberty_shift "$views" "$work/views_liberty_shift" > "$work/liberty_shift_case.log" 2>&1
 python3 "$project/scripts/check_views.py" "$work/views_liberty_shift" "$database" "$(dirname "$database")/6_final.spef" \
   --only timing --work "$work/views_liberty_shift_run" > "$work/check_views_liberty_shift.log" 2>&1
-expect "check_views on a setup arc moved by 5 ps" '^FAIL model slow fetch inputs setup: .*fetch_stall rise' \
+expect "check_views on a setup arc moved by 5 ps" '^FAIL model ss_late fetch inputs setup: .*fetch_stall rise' \
   "$work/check_views_liberty_shift.log" $?
 
-echo "$((8 - failures)) passed, $failures failed"
+# SS early model with the late clock-to-output, and a stale model left beside the four
+python3 "$project/tests/cases/view_faults.py" liberty_early "$views" "$work/views_liberty_early" > "$work/liberty_early_case.log" 2>&1
+python3 "$project/scripts/check_views.py" "$work/views_liberty_early" "$database" "$(dirname "$database")/6_final.spef" \
+  --only timing --work "$work/views_liberty_early_run" > "$work/check_views_liberty_early.log" 2>&1
+expect "check_views on an early model with late outputs" '^FAIL model ss_early .*clock-to-output' \
+  "$work/check_views_liberty_early.log" $?
+python3 "$project/tests/cases/view_faults.py" liberty_stale "$views" "$work/views_liberty_stale" > "$work/liberty_stale_case.log" 2>&1
+python3 "$project/scripts/check_views.py" "$work/views_liberty_stale" "$database" "$(dirname "$database")/6_final.spef" \
+  --only liberty --work "$work/views_liberty_stale_run" > "$work/check_views_liberty_stale.log" 2>&1
+expect "check_views on a stale model beside the four" '^FAIL liberty files: ' \
+  "$work/check_views_liberty_stale.log" $?
+
+# one M2 shape of the hand-off GDS moved by 0.072 um
+gds=$(dirname "$database")/6_final.gds
+"${PYTHON_EXE:-python3}" "$project/tests/cases/move_gds_shape.py" "$gds" "$work/moved_m2.gds" > "$work/move_case.log" 2>&1
+"${PYTHON_EXE:-python3}" "$project/scripts/gds_compare.py" "$gds" "$work/moved_m2.gds" > "$work/gds_compare.log" 2>&1
+expect "gds_compare on a moved M2 shape" '^FAIL geometry: XOR not empty on 20/0' "$work/gds_compare.log" $?
+
+echo "$((11 - failures)) passed, $failures failed"
 [ "$failures" -eq 0 ]

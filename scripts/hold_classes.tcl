@@ -10,7 +10,12 @@ if {![info exists ::env(CHECK_ARGS)] || [llength $::env(CHECK_ARGS)] ni {2 3}} {
 }
 lassign $::env(CHECK_ARGS) database list_file earlier_file
 set database [file normalize $database]
-set sdc_file $project/flow/constraints/flow.sdc
+if {[info exists ::env(FLOW_CONSTRAINTS_DIR)]} {
+  set ::env(FLOW_CONSTRAINTS_DIR) [file normalize $::env(FLOW_CONSTRAINTS_DIR)]
+} else {
+  set ::env(FLOW_CONSTRAINTS_DIR) $project/flow/constraints
+}
+set sdc_file $::env(FLOW_CONSTRAINTS_DIR)/flow.sdc
 foreach file [concat $database $sdc_file $earlier_file] {
   if {![file isfile $file]} {
     error "missing input $file"
@@ -45,23 +50,33 @@ if {$block eq "NULL"} {
   error "$database holds no block"
 }
 
-# Hold buffers are recognised by the name that repair_timing -hold gives
-# them (hold<N>). Another cell under that name means the naming changed.
+# Hold buffers are recognised by name. repair_timing -hold calls them
+# hold<N> in every stage, the ECO's included. The ECO's own rounds call them
+# eco_hold_<N>, to which insert_buffer appends the resizer's running count
+# (eco_hold_0 became eco_hold_05845 in run r06). Another cell under either
+# name means that the naming changed.
 set buffers {}
+set origins [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    set origin resizer
+  } elseif {[regexp {^eco_hold_[0-9]+$} $name]} {
+    set origin eco
+  } else {
     continue
   }
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUF|HB)} $master]} {
-    error "[$inst getName] is a $master, not a buffer"
+    error "$name is a $master, not a buffer"
   }
   lappend buffers $inst
+  dict set origins $name $origin
   dict incr masters $master
 }
 if {[llength $buffers] == 0} {
-  error "no hold buffer (hold<N>) in $database"
+  error "no hold buffer (hold<N> or eco_hold_<N>) in $database"
 }
 
 # parasitics, then the flow's constraints with the tree built
@@ -77,9 +92,6 @@ if {[file isfile $parasitics]} {
   set source "placement estimate"
 }
 set ::clock_tree_built 1
-if {![info exists ::env(FLOW_CONSTRAINTS_DIR)]} {
-  set ::env(FLOW_CONSTRAINTS_DIR) $project/flow/constraints
-}
 read_sdc $sdc_file
 # The warning that clk and pclk share no period comes with every path query.
 suppress_message STA 1010
@@ -198,14 +210,20 @@ close $handle
 # their own path, so a buffer on a net with several loads can serve more than
 # one class.
 proc class_table {title names} {
-  global classes records endpoints
+  global classes records endpoints origins
   set count [dict create]
+  set resizer [dict create]
+  set eco [dict create]
   set served [dict create]
   set reached [dict create]
   foreach name $names {
     lassign [dict get $records $name] class subclass slack served_ends reached_ends
     dict incr count $class
     dict incr count $class/$subclass
+    set origin [dict get $origins $name]
+    dict incr $origin $class
+    dict incr $origin $class/$subclass
+    dict incr $origin total
     foreach {table ends} [list served $served_ends reached $reached_ends] {
       foreach end $ends {
         lassign [dict get $endpoints $end] end_class end_subclass
@@ -217,7 +235,7 @@ proc class_table {title names} {
   }
   puts ""
   puts $title
-  puts [format "  %-30s %8s %8s %8s" class buffers served reached]
+  puts [format "  %-30s %8s %8s %8s %8s %8s" class resizer eco buffers served reached]
   foreach class [concat $classes total] {
     set keys $class
     if {$class ne "total"} {
@@ -225,18 +243,18 @@ proc class_table {title names} {
     }
     foreach key $keys {
       set figures {}
-      foreach table {count served reached} {
+      foreach table {resizer eco count served reached} {
         set value 0
         if {[dict exists [set $table] $key]} {
-          set value [expr {$table eq "count" ? [dict get $count $key] : [dict size [dict get [set $table] $key]]}]
+          set value [expr {$table in {served reached} ? [dict size [dict get [set $table] $key]] : [dict get [set $table] $key]}]
         }
         lappend figures $value
       }
       if {$key eq "total"} {
-        lset figures 0 [llength $names]
+        lset figures 2 [llength $names]
       }
       set label [expr {$key eq $class ? $class : "  [string range $key [string length $class/] end]"}]
-      puts [format "  %-30s %8d %8d %8d" $label {*}$figures]
+      puts [format "  %-30s %8d %8d %8d %8d %8d" $label {*}$figures]
     }
   }
 }
@@ -346,7 +364,9 @@ set parts {}
 dict for {master count} $masters {
   lappend parts "$count $master"
 }
+set from_eco [llength [dict keys [dict filter $origins value eco]]]
 puts "hold buffers: [llength $buffers] ([join $parts {, }]), $mixed of them serving more than one class"
+puts "  [expr {[llength $buffers] - $from_eco}] named hold<N> by the resizer, $from_eco named eco_hold_<N> by the ECO's own rounds"
 if {$capped > 0} {
   puts "$capped buffers reach 1000 or more endpoints, of which the first 1000 are counted"
 }

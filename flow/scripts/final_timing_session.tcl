@@ -11,10 +11,10 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-# The final report's stage clears the flow's other settings, SDC_FILE too,
-# so the constraints are found beside this script.
-set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
-set ::env(FLOW_CONSTRAINTS_DIR) $constraints
+# The final report's stage clears SDC_FILE, so the constraints come from
+# the folder that the configuration names.
+set constraints $::env(FLOW_CONSTRAINTS_DIR)
+utl::info FLW 602 "constraints: $constraints/flow.sdc"
 set ::clock_tree_built 1
 read_sdc $constraints/flow.sdc
 foreach corner $::env(CORNERS) {

@@ -1,7 +1,8 @@
 # Hand-off views of the block for one corner. Run once for each corner in a
-# session of its own: with several corners loaded, the fast timing model
-# takes the slow clock-to-output and hides hold misses at the chip level.
+# session of its own: with several corners loaded, an early model takes the
+# clock-to-output of the slowest corner and hides hold misses at the chip level.
 set corner $::env(VIEWS_CORNER)
+set tag [dict get {slow ss fast ff} $corner]
 set out $::env(VIEWS_DIR)
 file mkdir $out
 
@@ -54,13 +55,13 @@ set_false_path -from [get_ports {rst_n apb_presetn}]
 # block figures
 # write_timing_model leaves out func.sdc's derates, so the arcs are moved to the
 # block's own derated figures below. An input gets its setup and hold against
-# the capture clock, an output its arrival at the SDC's load. Outputs take the
-# late arrival at SS and the early one at FF, where the chip checks hold. The
-# figures are taken first because write_timing_model can leave the output
-# nets without their parasitics for the rest of the session.
-set figures $::env(OBJECTS_DIR)/views_${corner}_figures.txt
-set handle [open $figures w]
-puts $handle "units [sta::unit_scale_abbreviation time]s [sta::unit_scale_abbreviation capacitance]F"
+# the capture clock, an output its arrival at the SDC's load. The corner has an
+# early and a late model, which differ in the clock-to-output arcs alone: the
+# late model carries the latest arrival, for the chip's setup check, and the
+# early model the earliest, for its hold check. The figures are taken first
+# because write_timing_model can leave the output nets without their
+# parasitics for the rest of the session.
+set checks {}
 foreach port [all_inputs -no_clocks] {
   foreach side {max min} {
     foreach rf {rise fall} {
@@ -80,7 +81,7 @@ foreach port [all_inputs -no_clocks] {
           set type hold_$edge
           set value [expr {$latency + $margin - $data}]
         }
-        puts $handle [join [list [get_full_name $port] [get_full_name [get_property [$end target_clk] sources]] \
+        lappend checks [join [list [get_full_name $port] [get_full_name [get_property [$end target_clk] sources]] \
           $type $rf $value]]
       }
     }
@@ -88,21 +89,26 @@ foreach port [all_inputs -no_clocks] {
 }
 
 # outputs, all launched on the rising edge
-set side [dict get {slow max fast min} $corner]
-foreach port [all_outputs] {
-  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $side]]
-  foreach rf {rise fall} {
-    foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1] {
-      set clock [get_property $end startpoint_clock]
-      puts $handle [join [list [get_full_name $port] [get_full_name [get_property $clock sources]] \
-        rising_edge $rf [sta::time_sta_ui [$end data_arrival_time]] $load]]
+foreach {timing side} {late max early min} {
+  set figures($timing) $::env(OBJECTS_DIR)/views_${tag}_${timing}_figures.txt
+  set handle [open $figures($timing) w]
+  puts $handle "units [sta::unit_scale_abbreviation time]s [sta::unit_scale_abbreviation capacitance]F"
+  puts $handle [join $checks \n]
+  foreach port [all_outputs] {
+    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $side]]
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_to $port -path_delay $side -group_path_count 1] {
+        set clock [get_property $end startpoint_clock]
+        puts $handle [join [list [get_full_name $port] [get_full_name [get_property $clock sources]] \
+          rising_edge $rf [sta::time_sta_ui [$end data_arrival_time]] $load]]
+      }
     }
   }
+  close $handle
 }
-close $handle
 
-set model $out/jubbah_itp_$corner.lib
-write_timing_model -library_name jubbah_itp_$corner -cell_name jubbah_itp $model
+set model $out/jubbah_itp_${tag}_late.lib
+write_timing_model -library_name jubbah_itp_${tag}_late -cell_name jubbah_itp $model
 
 # write_timing_model gives the cells' area and the supply pins as signal
 # inputs. The chip needs the footprint, and the supplies as pg_pin groups, so
@@ -134,12 +140,19 @@ incr edits [regsub {\n  nom_voltage[^\n]*\n} $text "&$maps" text]
 if {$edits != $supplies + 2} {
   error "$model: not every edit was made, so the writer's format has changed"
 }
-set handle [open $model w]
-puts -nonewline $handle $text
-close $handle
 
-# derated arcs
-exec python3 [file join [file dirname [info script]] model_offsets.py] $model $figures >@ stdout 2>@ stderr
+# Both models are written from the one text, renamed, so that they start
+# from the same tables and differ by their derated offsets alone.
+foreach timing {late early} {
+  set model $out/jubbah_itp_${tag}_$timing.lib
+  if {[regsub "^library \\(jubbah_itp_${tag}_late\\)" $text "library (jubbah_itp_${tag}_$timing)" named] != 1} {
+    error "$model: the written library is not named jubbah_itp_${tag}_late"
+  }
+  set handle [open $model w]
+  puts -nonewline $handle $named
+  close $handle
+  exec python3 [file join [file dirname [info script]] model_offsets.py] $model $figures($timing) >@ stdout 2>@ stderr
+}
 
 # geometry views do not depend on the corner
 if {$corner eq "slow"} {
