@@ -10,6 +10,8 @@ ifeq ($(GRADE),)
 FLOW_CONFIG := flow/config.mk
 CONSTRAINTS_DIR := flow/constraints
 GRADE_FILES :=
+GRADE_PLACE_FILES :=
+GRADE_CTS_FILES :=
 SIGNOFF_NAME := jubbah_itp
 FLOW_WORK := $(CURDIR)/build/flow
 else
@@ -17,8 +19,10 @@ include flow/grade_$(GRADE)/grade.mk
 FLOW_CONFIG := flow/grade_$(GRADE)/config.mk
 CONSTRAINTS_DIR := flow/grade_$(GRADE)
 GRADE_FILES := flow/grade_$(GRADE)/grade.mk flow/grade_$(GRADE)/config.mk
+GRADE_PLACE_FILES := flow/grade_$(GRADE)/global_place.tcl flow/scripts/reset_tree.tcl
+GRADE_CTS_FILES := flow/grade_$(GRADE)/cts_prepare.tcl
 SIGNOFF_NAME := jubbah_itp_$(GRADE)
-FLOW_WORK := $(CURDIR)/build/flow_$(GRADE)
+FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(GRADE))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))
@@ -41,10 +45,10 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_FILES) \
 	scripts/check_floorplan.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan $(FLOW_FILES) $(wildcard flow/scripts/scan_stitch.tcl) \
 	flow/scripts/connect_supply.tcl flow/scripts/report_place.tcl flow/scripts/layout_image.py \
-	scripts/check_place_reports.py scripts/check_floorplan.tcl
+	scripts/check_place_reports.py scripts/check_floorplan.tcl $(GRADE_PLACE_FILES)
 BACKEND_FILES := flow/backend.mk flow/scripts/clock_report.tcl
 CTS_INPUTS := $(STAMPS)/place $(FLOW_FILES) $(BACKEND_FILES) \
-	flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/scan_restitch.tcl
+	flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl flow/scripts/scan_restitch.tcl $(GRADE_CTS_FILES)
 ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/global_route_setup.tcl flow/scripts/global_route_check.tcl flow/scripts/congestion_image.tcl
 GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
@@ -80,7 +84,7 @@ signoff-1000:
 	$(MAKE) --no-print-directory GRADE=1000 signoff
 
 synth:
-	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk $(GRADE_FILES))
+	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk $(filter %/grade.mk,$(GRADE_FILES)))
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS))

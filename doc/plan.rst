@@ -594,6 +594,11 @@ Clock tree
 
 The tree is built from BUFx12_ASAP7_75t_L buffers, with sinks clustered by twelve within 20 um. After the tree, flow/scripts/cts_finish.tcl hangs the macros on the register tree (above), reads the constraints again on the built tree, and measures the registers on port paths against the mean arrival. A leaf that holds a port register more than 35 ps after the mean at SS (PORT_ADVANCE_PS) is fed from one buffer higher up the tree, which leaves about 20 ps for the routed clock wires below the 58.8 ps that sign-off allows. The scan chains are then stitched again in the order of the tree (Scan, below), and timing is repaired with margins of 10 ps for setup and 5 ps for hold. Hold misses that extraction reveals after routing are left to the ECO, which times the routed database on sign-off's own view (ECO, below). Every clock net is routed on the default rule. With trunks at twice the default width and spacing, a wide trunk meeting a via or a default-width branch of its own net left shapes that are not rectangles on M4 and M5, which the kit forbids there, and the detailed router could not clear them (run r02: 1,782 rect-only violations on M4 and M5 after four passes); without the rule, run r04 routed clean.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset leaves the synchronizer's second flop (``u_core_reset.sync_second``), passes the scan-mode bypass (an OR2 and an AND2) and reaches the synchronous-reset gates of the core registers, about 2,800 gate inputs on five nets (the bypass outputs, an inverted copy and the reset merged with the checkpoint enable). Version 1.0 leaves that net to the placement's fanout repair, which buffers it as chains: on the worst path seven buffers in series (BUFx2 and BUFx3, fanouts of 13 to 24, slews up to 184 ps) stand before the register's D-side gate and take about 930 ps of the cycle. That passes at 850 MHz, with +49.2 ps on the worst reset path of run r06, but it is no planned high-fanout net, and it is a known weakness of version 1.0, which stays as released. Timed at 1.000 ns, 928 reset paths of run r06's routed database miss, by up to 126.8 ps. The 1.0 GHz grade builds the net as placed buffer trees (Speed grade 1.0 GHz, below).
+
 Hold repair by class
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -633,7 +638,7 @@ Every hold buffer is a BUFx2_ASAP7_75t_R, because the flow's dont-use list leave
      - 1,273
      - 1,422
 
-The ECO then added 151 buffers in run r05, on the flow's stale view, and 13 in run r06.
+The ECO then added 151 buffers in run r05, on the flow's stale view, and 13 in run r06. The script counts the resizer's buffers (``hold<N>``, the ECO's own resizer pass included) apart from those that the ECO puts in front of an endpoint still short after that pass (``eco_hold_<N>``). Of run r06's 13, twelve came from the resizer, on data inputs in ``u_records``, and one from the ECO's own round, on ``res_kill``.
 
 Port paths take the most, and nearly all of them lie on four 46-bit buses that run from the port straight into a register with no logic between (``fetch_req_pc``, ``fetch_hist_target``, ``res_pc`` and ``res_target``, 148 to 177 buffers each at the clock-tree stage of run r06). Each such input launches at the early arrival of the register that the budget counts from, with no common clock path credited, while its register captures at its late arrival. At FF the two differ by about 10% of the 182 ps insertion delay before any lateness of the register, and the input also needs the 10 ps hold uncertainty and the flop's hold time, so each bit takes three to four buffers. That follows from the port budgets (minimum delay 0 from the mean arrival) and the 5% derates, and stays. The functional flop inputs are short paths between registers on different leaves. The macro inputs follow from the register file model's 50 ps hold on its write data, address and enables. The scan inputs fell furthest with the margin, from 146 to 33, because almost every scan link needs only a few ps.
 

@@ -195,10 +195,10 @@ Project checks on planted faults
      - one LEF pin moved by 1.08 um (tests/cases/view_faults.py lef_pin)
      - caught: ``FAIL lef signal pins: res_pc[3] at M5 14.664 0, database M5 13.584 0``
    * - scripts/check_views.py
-     - the setup arc of ``fetch_stall`` removed from the slow model (view_faults.py liberty_arc)
+     - the setup arc of ``fetch_stall`` removed from the SS late model (view_faults.py liberty_arc)
      - caught: ``FAIL liberty slow setup and hold arcs: fetch_stall setup missing``
    * - scripts/check_views.py
-     - the rise setup arc of ``fetch_stall`` moved by 5 ps in the slow model (view_faults.py liberty_shift)
+     - the rise setup arc of ``fetch_stall`` moved by 5 ps in the SS late model (view_faults.py liberty_shift)
      - caught: ``1 of 204 arcs off, the largest fetch_stall rise, model 225.9 ps, block 220.9 ps, difference +5.0 ps``
    * - flow/scripts/core_size.tcl
      - a utilization target of 50% against the fixed outline

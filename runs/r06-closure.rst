@@ -76,7 +76,7 @@ Hold buffers by the class of endpoint they serve (scripts/hold_classes.tcl; "rou
      - 1,422
      - 1,435
 
-The r06 ECO buffer ``eco_hold_0`` is counted by hand under port paths; the script counts cells named ``hold<N>`` only. Port paths are now more than half of all hold buffers, nearly all on ``fetch_req_pc``, ``fetch_hist_target``, ``res_pc`` and ``res_target``, which enter a register with no logic. doc/plan.rst (Hold repair by class) gives the cause, which is the zero minimum input delay from the mean arrival under 5% derates, and is not changed.
+The r06 ECO buffer ``eco_hold_0`` is counted by hand under port paths; the script counted cells named ``hold<N>`` only. It now counts the ECO's ``eco_hold_<N>`` cells too, and on this database gives 1,434 resizer buffers and one ECO buffer (``eco_hold_05845``, on ``res_kill``), 1,435 in all, as above. Port paths are now more than half of all hold buffers, nearly all on ``fetch_req_pc``, ``fetch_hist_target``, ``res_pc`` and ``res_target``, which enter a register with no logic. doc/plan.rst (Hold repair by class) gives the cause, which is the zero minimum input delay from the mean arrival under 5% derates, and is not changed.
 
 Timing, flow against sign-off
 -----------------------------

@@ -1,0 +1,13 @@
+# The reset trees leave placement marked dont_touch, so that the placement's
+# fanout repair keeps them. The resizer's pin swap stops on a load of such a
+# net (ODB-0372), so the marks are cleared before the clock-tree stage.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr cleared
+  }
+}
+utl::info FLW 952 "$cleared nets cleared of dont_touch"
+
+source [file normalize [file join [file dirname [info script]] .. scripts cts_prepare.tcl]]
