@@ -22,10 +22,13 @@ GRADE_FILES := flow/grade_$(GRADE)/grade.mk flow/grade_$(GRADE)/config.mk
 GRADE_PLACE_FILES := flow/grade_$(GRADE)/global_place.tcl flow/scripts/reset_tree.tcl
 GRADE_CTS_FILES := flow/grade_$(GRADE)/cts_prepare.tcl
 SIGNOFF_NAME := jubbah_itp_$(GRADE)
+# GRADE_WORK names a trial folder. Its stamps hash the folder's name, so it
+# cannot be renamed into place afterwards.
 FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(GRADE))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))
+CHECKS_WORK := $(CURDIR)/build/checks$(if $(GRADE),_$(GRADE))
 
 include flow/synth.mk
 
@@ -213,11 +216,12 @@ checks:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
 	status=0; \
 	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
-	python3 scripts/scan_shift.py $(CHECK_DB) || status=1; \
+	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECKS_WORK)/scan || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
-	scripts/reset_xcheck.sh || status=1; \
+	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh || status=1; \
 	python3 scripts/check_views.py $(VIEWS_DIR) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
-		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) || status=1; \
+		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) \
+		--work $(CHECKS_WORK)/views || status=1; \
 	exit $$status
 
 checks-selftest:
