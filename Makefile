@@ -12,6 +12,7 @@ CONSTRAINTS_DIR := flow/constraints
 GRADE_FILES :=
 GRADE_PLACE_FILES :=
 GRADE_CTS_FILES :=
+GRADE_ECO_FILES :=
 SIGNOFF_NAME := jubbah_itp
 FLOW_WORK := $(CURDIR)/build/flow
 else
@@ -21,6 +22,10 @@ CONSTRAINTS_DIR := flow/grade_$(GRADE)
 GRADE_FILES := flow/grade_$(GRADE)/grade.mk flow/grade_$(GRADE)/config.mk
 GRADE_PLACE_FILES := flow/grade_$(GRADE)/global_place.tcl flow/scripts/reset_tree.tcl
 GRADE_CTS_FILES := flow/grade_$(GRADE)/cts_prepare.tcl
+# port registers of the routed tree later than this at SS get SLVT clock
+# buffers before the ECO (ps; sign-off allows 5% of the period)
+ECO_PORT_LIMIT_PS := 45
+GRADE_ECO_FILES := flow/scripts/eco_port_clock.tcl
 SIGNOFF_NAME := jubbah_itp_$(GRADE)
 # GRADE_WORK names a trial folder. Its stamps hash the folder's name, so it
 # cannot be renamed into place afterwards.
@@ -56,7 +61,8 @@ ROUTE_INPUTS := $(STAMPS)/cts $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/global_route_setup.tcl flow/scripts/global_route_check.tcl flow/scripts/congestion_image.tcl
 GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
 	flow/scripts/layer_rc.tcl flow/scripts/final_timing.tcl flow/scripts/final_timing_session.tcl
-ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl flow/scripts/eco_route.tcl
+ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+	$(GRADE_ECO_FILES)
 
 # A stage runs again only when the hash of its inputs' contents differs
 # from its stamp. File dates play no part, and the names enter the hash
@@ -179,10 +185,21 @@ do-eco:
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco $(FLOW_WORK)/reports/asap7/jubbah_itp/eco
 	rm -f $(LOGS)/7_eco*.log
 	mkdir -p $(ECO_RESULTS)
+ifneq ($(GRADE_ECO_FILES),)
+	$(call ORFS_RUN,flow/scripts/eco_port_clock.tcl,7_0_eco_port_clock) ECO_ODB=$(RESULTS)/6_final.odb \
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_PORT_ODB=$(ECO_RESULTS)/port_clock.odb \
+		ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS)
+	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(ECO_RESULTS)/port_clock.odb \
+		ECO_SPEF=$(RESULTS)/6_final.spef ECO_RESULTS=$(ECO_RESULTS)
+else
 	$(call ORFS_RUN,flow/scripts/eco.tcl,7_eco) ECO_ODB=$(RESULTS)/6_final.odb \
 		ECO_SPEF=$(RESULTS)/6_final.spef ECO_RESULTS=$(ECO_RESULTS)
+endif
 	cp $(RESULTS)/scan_chains*.txt $(ECO_RESULTS)/
-	if [ -f $(ECO_RESULTS)/unchanged ]; then \
+	@# clock buffers swapped and nothing else to repair: only a new report and GDS
+	if [ -f $(ECO_RESULTS)/unchanged ] && [ -f $(ECO_RESULTS)/port_clock_changed ]; then \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	elif [ -f $(ECO_RESULTS)/unchanged ]; then \
 		cp $(RESULTS)/6_final.* $(ECO_RESULTS)/; \
 		mkdir -p $(FLOW_WORK)/reports/asap7/jubbah_itp/eco; \
 		cp $(REPORTS)/6_final_* $(FLOW_WORK)/reports/asap7/jubbah_itp/eco/; \
