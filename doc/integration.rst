@@ -443,3 +443,109 @@ The specification holds the worst setup slacks of the stages after the macro rea
      - none
 
 S2 starts at the macro read, so its slack rests on the register file's typical-only timing model and is an estimate, and so is the spread.
+
+Speed grade 1.0 GHz
+-------------------
+
+The 1.0 GHz grade of ``jubbah_itp`` is the same RTL built for ``clk`` at 1.000 ns. It has the outline, pins, layers and supply straps of version 1.0, so that it drops into the same slot and its LEF abstract has the same size and pins. Its views are written by ``make GRADE=1000 views`` into build/views_1000 under the same names (GDS, LEF, the four Liberty models, netlist, SPEF and the SDC view) and checked by scripts/check_views.py with the grade's func.sdc. The models are used as described in Using the timing models, above. The figures below come from the release run of version 1.1 (runs/release-1.1.rst) unless a run is named.
+
+The grade is not signed off. Every physical check of sign-off passes on it, but the locked testbench runs only at 1.176 ns, so the testbench, gate-level, coverage, mutant, power and IR-drop checks cannot run at the grade's period (README, Status). Its function is that of 1.0's RTL, to which sign-off proves its netlists equal.
+
+.. list-table:: Port budgets of the grade and their slack (sign-off, release 1.1)
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``fetch_*`` inputs
+     - 451
+     - +30.2
+     - +3.7
+   * - ``fetch_stall``
+     - 451
+     - +43.0
+     - +107.5
+   * - ``res_*`` inputs
+     - 545
+     - +27.9
+     - +3.6
+   * - ``pred_*``
+     - 502
+     - +265.5
+     - +41.6
+   * - ``fetch_req_ready``, ``fetch_hist_ready``
+     - 502
+     - +109.6
+     - +66.8
+   * - ``res_ready``
+     - 545
+     - +154.4
+     - +91.0
+   * - ``apb_*`` inputs
+     - 4,000
+     - +5,529.0
+     - +10.5
+   * - ``apb_*`` outputs
+     - 4,000
+     - +5,778.4
+     - +46.4
+
+.. list-table:: Clock arrival at the grade's registers (release 1.1)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+   * - ``clk``
+     - SS
+     - 290.9
+     - 92.0
+     - 44.7
+   * - ``clk``
+     - TT
+     - 212.9
+     - not measured
+     - not measured
+   * - ``clk``
+     - FF
+     - 169.6
+     - 66.3
+     - 30.0
+   * - ``pclk``
+     - SS
+     - 61.7
+     - 8.2
+     - 0.8
+   * - ``pclk``
+     - FF
+     - 36.1
+     - 1.8
+     - 0.4
+
+The slack figures come from scripts/port_slack.py on the release run's sign-off output: the worst slack at an endpoint whose worst path starts or ends at a port of the group. The SS and FF clock rows are the flow's final report of the ECO database, which sign-off's timing matches, and the TT mean is sign-off's. Sign-off allows the port registers 50 ps from the mean. The chip must treat the ``clk`` pin of each copy of the grade as a sink that already carries the mean arrival above, as for 1.0. ``apb_pclk`` and the ``shift`` mode are as in 1.0.
+
+Power and IR drop of the grade were not measured by sign-off, because the workload run of the locked testbench does not run at 1.000 ns. The figures below are an estimate from run r06's sign-off power at 850 MHz, with the dynamic power of the standard cells and the macros' Liberty power (almost all clock power, four edges of 1.345 pJ per cycle) scaled by 1,176/1,000, the leakage kept, and the 2.5 mW for each macro of the limits added as in 1.0. The grade has 1% more cells than r06 and a few SLVT clock buffers, which the estimate leaves out.
+
+.. list-table:: Power of the grade at TT on the workload, estimate
+   :header-rows: 1
+
+   * - Part
+     - One copy (mW)
+     - 96 copies (mW)
+   * - Register-file macros, Liberty model
+     - 55.16
+     - 5,295.4
+   * - 2.5 mW for each macro
+     - 25.00
+     - 2,400.0
+   * - Standard cells
+     - 17.38
+     - 1,668.5
+   * - Total
+     - 97.54
+     - 9,363.8
+
+The static drop scales with the current, so the grade drops about 2.2% (15.7 mV) on ``VDD`` and 2.7% (19.0 mV) on ``VSS`` at TT by the same estimate, under the 3% limit. The chip grid may then add at most about 0.8% on ``VDD`` and 0.3% on ``VSS``. Area is that of 1.0: 17,253.4 um2 for one copy and 1.656 mm2 for 96.

@@ -643,6 +643,192 @@ The ECO then added 151 buffers in run r05, on the flow's stale view, and 13 in r
 Port paths take the most, and nearly all of them lie on four 46-bit buses that run from the port straight into a register with no logic between (``fetch_req_pc``, ``fetch_hist_target``, ``res_pc`` and ``res_target``, 148 to 177 buffers each at the clock-tree stage of run r06). Each such input launches at the early arrival of the register that the budget counts from, with no common clock path credited, while its register captures at its late arrival. At FF the two differ by about 10% of the 182 ps insertion delay before any lateness of the register, and the input also needs the 10 ps hold uncertainty and the flop's hold time, so each bit takes three to four buffers. That follows from the port budgets (minimum delay 0 from the mean arrival) and the 5% derates, and stays. The functional flop inputs are short paths between registers on different leaves. The macro inputs follow from the register file model's 50 ps hold on its write data, address and enables. The scan inputs fell furthest with the margin, from 146 to 33, because almost every scan link needs only a few ps.
 
 
+Speed grade 1.0 GHz
+-------------------
+
+The 1.0 GHz grade is the frozen RTL (``TAGGED_TABLES`` = 8, ten macros) built for ``clk`` at 1.000 ns in the outline, pin edges and pin order of version 1.0, so that it drops into the same slot. Everything in this document holds for it except the core period and the figures derived from it. Its sign-off configuration is signoff/jubbah_itp_1000.toml with the limits in signoff/jubbah_itp_1000.limits.toml, its design file design_1000.json (the sources and testbench of design.json, with ``clk`` at 1.000 ns), and its constraints and flow settings lie in flow/grade_1000/. ``make GRADE=1000 <target>`` builds it in build/synth_1000 and build/flow_1000, and ``make signoff-1000`` runs its sign-off. Version 1.0 keeps its own files and rebuilds unchanged.
+
+Synthesis maps for the grade's period (ABC's delay target of 1,000 ps). The netlist is byte-identical to 1.0's (34,226 cells), because the mapping script already maps for delay.
+
+Budgets and exceptions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of 1.0 are scaled with the period and rounded up. The minimum delays, drivers and loads are those of 1.0.
+
+.. list-table:: Port budgets of the grade (func)
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay at 850 MHz (ps)
+     - Outside delay at 1.0 GHz (ps)
+     - Inside the block at 1.0 GHz (ps)
+   * - ``fetch_*`` inputs, ``fetch_stall``
+     - 530
+     - 451
+     - 1,000 - 451 - 35 = 514
+   * - ``res_*`` inputs
+     - 640
+     - 545
+     - 420
+   * - ``pred_*``, ``fetch_req_ready``, ``fetch_hist_ready``
+     - 590
+     - 502
+     - 463
+   * - ``res_ready``
+     - 640
+     - 545
+     - 420
+   * - ``apb_*``
+     - 4,000
+     - 4,000
+     - 5,965
+   * - ``scan_in``, ``scan_out``
+     - 588
+     - 500
+     - 465
+   * - every port in ``shift``
+     - 4,000
+     - 4,000
+     - 5,965
+
+The grade's func.sdc and shift.sdc hold the same exceptions as 1.0's, for the same reasons (Crossings, above). Each bound of one core cycle becomes 1,000 ps: ``rst_n`` and ``apb_presetn`` into their synchronizers, the request from ``pclk``, the held word, the four synchronizers back to ``pclk`` and the lockup latches, and in ``shift`` the request and the held word. Sign-off holds the registers on port paths within 50 ps (5% of the period) of the mean arrival, against 58.8 ps in 1.0 (Port registers, below).
+
+Endpoint classes
+~~~~~~~~~~~~~~~~
+
+Timed at 1.000 ns with the grade's func.sdc, run r06's routed database misses setup on 970 endpoints at SS. scripts/endpoint_classes.tcl sorts them by startpoint:
+
+.. list-table:: Setup misses at 1.000 ns on run r06's routed database, SS, by startpoint
+   :header-rows: 1
+
+   * - Class
+     - Startpoints
+     - Endpoints missing
+     - Worst slack (ps)
+   * - core reset
+     - ``u_core_reset.sync_second``
+     - 928
+     - -126.8
+   * - update target
+     - ``u_update.u0_target``
+     - 17
+     - -149.4
+   * - resolve tag
+     - ``res_tag`` inputs
+     - 19
+     - -23.0
+   * - stall
+     - ``fetch_stall``
+     - 4
+     - -43.6
+   * - report tag
+     - ``fetch_hist_tag`` inputs
+     - 2
+     - -67.4
+   * - held APB word
+     - ``u_apb.apb_word``
+     - 0
+     - +67.6
+
+The core reset passes its synchronizer's second flop, the scan-mode bypass and, in 1.0, the placement's buffer chains (Reset distribution, above). The update target's worst path runs from ``u_update.u0_target[12]`` through 25 cells to ``u_update.u1_write_parity[7]``, behind a fanout-17 and a fanout-16 buffer in series. The resolve tag reaches the read selects of the records, the stall the enables of the stage clock gates, and the report tag ``u_records.report_ready``. The held APB word, bounded to one core cycle, passes with 67.6 ps to spare and needs nothing.
+
+Only the reset is changed by design. The other classes are single paths that lose what the shorter period takes from them, and the flow's timing repair at the grade's period (sizing, a threshold voltage swap to SLVT and buffering) closes them. The clock tree keeps 1.0's recipe.
+
+Reset trees
+~~~~~~~~~~~
+
+In the grade, flow/scripts/reset_tree.tcl builds the core reset as placed buffer trees, right after global placement. It follows the reset from ``u_core_reset.sync_second`` through the bypass gates to every net that carries it to more than 24 loads. There are five: the outputs of the OR2 and the AND2 of the bypass, an inverted copy and the reset merged with the checkpoint write enable (a NOR2), and a second inverted copy. Each net's buffers are removed and its loads are clustered by location, at most 16 to a cluster and, at the leaves, within 20 um. A buffer is placed at the centroid of each cluster, sized for about 4 fF of load per unit of drive (LVT), and the levels above are built the same way until one buffer remains. The source gates are sized up for their new load. A tree gives all its loads the same delay, so the few loads whose path leads to a ready output, whose budget leaves less of the cycle, are moved up to the tree's source net. The nets are marked dont_touch, so that the placement's fanout repair does not turn them back into chains, and the marks are cleared before the clock-tree stage, where the resizer may size the buffers.
+
+In run g02 the trees were as follows (FLW-0950 and FLW-0951 of the placement log). The hook took down 158 placement buffers and put in 221.
+
+.. list-table:: Reset trees of run g02
+   :header-rows: 1
+
+   * - Source gate
+     - Loads
+     - Buffers by level, leaves first
+     - Largest fanout
+   * - OR2 of the bypass
+     - 35
+     - 9, 1
+     - 11
+   * - AND2 of the bypass (sized to AND2x6)
+     - 1,420
+     - 95, 6, 1
+     - 16
+   * - inverter (sized to INVx2)
+     - 338
+     - 33, 3, 1
+     - 16
+   * - NOR2 with the checkpoint enable (sized to NOR2x2)
+     - 974
+     - 61, 4, 1
+     - 16
+   * - second inverter
+     - 50
+     - 5, 1
+     - 13
+
+Tried on the grade's global placement in a session of its own, followed by the placement's fanout repair and detailed placement as the flow runs them, the hook took the worst reset path to a register from 912.6 ps of arrival, through eight buffers in series, to 370.9 ps through three tree levels (placement parasitics, ideal clocks).
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers on port paths must lie within 50 ps of the mean clock arrival at every corner, and SS binds. With 1.0's rule of moving a leaf up the tree when one of its port registers is more than 35 ps late at the clock-tree stage, run g02 left ``u_records.record_ckpt[1]`` 34.2 ps late at the tree and 51.3 ps late after routing, and failed sign-off's clocks check. The grade therefore moves a leaf from 25 ps (flow/grade_1000/cts_prepare.tcl). In the release run of version 1.1 that moved 24 leaves, and because the moved leaf buffers load the nets above them, the worst port register was still 37.1 ps late at the tree.
+
+The lateness is therefore also measured where it is final. Before the grade's ECO, flow/scripts/eco_port_clock.tcl times the routed database at SS on its extracted parasitics, and every port register more than 45 ps late (ECO_PORT_LIMIT_PS) has the buffer of its leaf swapped to the SLVT cell of the same size, then the buffer above it, for up to three levels. The SLVT and LVT cells share footprint and pins, so no wire changes. The ECO then repairs whatever the swap disturbs. On run g02's routed database two leaf buffers were swapped, and sign-off's port skew went from 51.3 to 44.0 ps with setup and hold unchanged. In the release run one leaf buffer was swapped, which took the worst port register from 45.7 to 44.7 ps, and sign-off measured 44.7 ps.
+
+Results
+~~~~~~~
+
+Three runs built the grade, each judged by sign-off. Run g01 used 1.0's flow unchanged (runs/g01-grade-baseline.rst). Run g02 added the reset trees (runs/g02-grade-reset-trees.rst). The release run of version 1.1 added the earlier leaf moves and the port-clock step (runs/release-1.1.rst).
+
+.. list-table:: The grade's runs (sign-off on the ECO variant)
+   :header-rows: 1
+
+   * - Figure
+     - g01
+     - g02
+     - Release 1.1
+   * - setup at SS
+     - +12.6 ps
+     - +17.4 ps
+     - +27.9 ps
+   * - hold at FF
+     - +2.2 ps
+     - +2.1 ps
+     - +2.1 ps
+   * - port registers from the mean at SS (limit 50 ps)
+     - 49.1 ps
+     - 51.3 ps
+     - 44.7 ps
+   * - worst core reset path
+     - +29.4 ps
+     - +94.0 ps
+     - +102.8 ps
+   * - worst update target path
+     - +23.6 ps
+     - +17.4 ps
+     - +56.3 ps
+   * - worst resolve tag path
+     - +12.6 ps
+     - +24.7 ps
+     - +27.9 ps
+   * - worst stall path
+     - +42.6 ps
+     - +41.7 ps
+     - +43.0 ps
+   * - worst report tag path
+     - +30.7 ps
+     - +52.5 ps
+     - +45.3 ps
+   * - placed cells
+     - 37,567
+     - 37,511
+     - 37,615
+
+In the release run every class passes, the resolve tag holds the block's worst setup path, and the SLVT share is 0.64% (240 cells, the repairs' swaps and one clock buffer). Sign-off passes every check that does not need the testbench. The locked testbench runs only at 1.176 ns, so its runs, the gate-level runs, coverage, mutants, power, IR drop and the bench-rate goals cannot pass at 1.000 ns, and the grade is not signed off. Those items stand in signoff/pending, and doc/integration.rst gives power and IR drop as estimates.
+
 Scan
 ----
 
@@ -664,7 +850,7 @@ Sign-off
 
 The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of this specification from signoff/jubbah_itp.limits.toml, which the project does not change: the cell ceiling, the 3% drop, the routing layers, the macro power, the clocks, the port budgets and the goals. The configuration adds what follows the implementation: the synthesized netlist, the final database and the GDS, the two modes with their SDC files, the project's model of the macro (macros/fakeregfile_128x64.v), the scan logic inserted on the layout, every crossing with its reason, and the allowed unread inputs, constant outputs and lockup latches. Each check that does not pass yet stands in signoff/pending with its cause.
 
-``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
+``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock and design checks and ``signoff run --early`` on its synthesized netlist. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
 
 .. list-table:: The project's own checks
    :header-rows: 1
@@ -690,5 +876,11 @@ The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of
    * - scripts/reset_xcheck.sh
      - ``make checks``
      - a four-state simulation (Icarus) in which no control output is unknown after reset
+   * - scripts/check_views.py
+     - ``make checks``
+     - the LEF, the four Liberty models and the SDC view against the ECO database and its parasitics
+   * - scripts/gds_compare.py
+     - ``make gds-compare``
+     - the geometry of two GDS files, layer by layer (XOR), and what differs outside it
 
-``make checks`` reads the newest database of the flow, or the one that CHECK_DB names, and uses the extracted parasitics of the final database when they exist. Its figures on a placed database are estimates.
+``make checks`` reads the newest database of the flow, or the one that CHECK_DB names, and uses the extracted parasitics of the final database when they exist. Its figures on a placed database are estimates. With ``GRADE=1000`` it reads the grade's database, constraints and views. Two reports support closure without judging it: scripts/endpoint_classes.tcl counts setup misses by startpoint class, and scripts/port_slack.py gives sign-off's worst slack at the endpoints of each port group.

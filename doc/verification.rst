@@ -167,7 +167,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the ECO database of run r06 with that run's views, at commit fd22b3f, and every planted fault was caught (nine of nine).
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. It was run on the ECO database of version 1.0 rebuilt by the release run of version 1.1 (byte-identical to run r06's) with its views, and every planted fault was caught (12 of 12). At the tagged commit the make target itself stopped on a faulty line of the Makefile, so the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +196,19 @@ Project checks on planted faults
      - caught: ``FAIL lef signal pins: res_pc[3] at M5 14.664 0, database M5 13.584 0``
    * - scripts/check_views.py
      - the setup arc of ``fetch_stall`` removed from the SS late model (view_faults.py liberty_arc)
-     - caught: ``FAIL liberty slow setup and hold arcs: fetch_stall setup missing``
+     - caught: ``FAIL liberty ss_late setup and hold arcs: fetch_stall setup missing``
    * - scripts/check_views.py
      - the rise setup arc of ``fetch_stall`` moved by 5 ps in the SS late model (view_faults.py liberty_shift)
      - caught: ``1 of 204 arcs off, the largest fetch_stall rise, model 225.9 ps, block 220.9 ps, difference +5.0 ps``
+   * - scripts/check_views.py
+     - the SS early model given the late model's clock-to-output tables (view_faults.py liberty_early)
+     - caught: ``FAIL model ss_early fetch outputs clock-to-output: ... 4 of 4 arcs off, the largest fetch_hist_ready fall at 10 fF, model 713.2 ps, block 501.6 ps, difference +211.6 ps``
+   * - scripts/check_views.py
+     - release 1.0's jubbah_itp_slow.lib left beside the four models (view_faults.py liberty_stale)
+     - caught: ``FAIL liberty files: jubbah_itp_slow.lib beside the models``
+   * - scripts/gds_compare.py
+     - one M2 shape of the hand-off GDS moved by 0.072 um (tests/cases/move_gds_shape.py)
+     - caught: ``FAIL geometry: XOR not empty on 20/0``
    * - flow/scripts/core_size.tcl
      - a utilization target of 50% against the fixed outline
      - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
@@ -210,6 +219,8 @@ Gate-level runs and equivalence
 -------------------------------
 
 The sign-off command runs every test of the testbench on the synthesized netlist and on the final netlist, each from three random initial states and from all ones. In run r06 all 88 of these runs passed. It also proves the final netlist equal to the synthesized netlist and to the RTL. Both proofs are made with ``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out[0]`` to ``scan_out[7]`` out. The bench, the gate-level runs and the proofs therefore never check the scan outputs or the shift path. scripts/scan_shift.py checks them instead, by a shift through every chain of the netlist, and it passed all eight chains of the r06 ECO netlist. The timing of the shift path is checked by sign-off in the ``shift`` mode.
+
+The 1.0 GHz grade is built from the same RTL, and sign-off proves its synthesized and final netlists equal to that RTL. Its testbench, gate-level, coverage and mutant checks do not run, because the locked testbench and its traces are made for 1.176 ns and stop at the grade's 1.000 ns (``BENCH FAIL, after: period_ns 1.000000, the traces are made for 1.176``). They stand in signoff/pending for jubbah_itp_1000. scripts/scan_shift.py, scripts/check_shift_capture.tcl and scripts/reset_xcheck.sh passed on the grade in the release run of version 1.1.
 
 Bench change after the first routed database
 --------------------------------------------

@@ -160,3 +160,47 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,285
      - 6,386.4
      - release-1.0.rst
+   * - g01
+     - 1.0 GHz grade, frozen RTL with 1.0's flow and the grade's constraints
+     - routed database, ECO and GDS; sign-off in both modes
+     - +12.6 (flow and sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, flow and sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,567
+     - 6,414.1
+     - g01-grade-baseline.rst
+   * - g02
+     - 1.0 GHz grade, core reset as placed buffer trees
+     - routed database, ECO and GDS; sign-off in both modes (clocks fails: port registers 51.3 ps from the mean, limit 50)
+     - +17.4 (flow and sign-off, ECO, extracted)
+     - 0.0
+     - +2.1 (FF, flow and sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,511
+     - 6,418.6
+     - g02-grade-reset-trees.rst
+   * - 1.1
+     - release, commit fe0c7de (tag v1.1), clean clone, empty build folder: version 1.0
+     - every stage, views, sign-off, project checks and ``signoff run --release``
+     - +26.6 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,285
+     - 6,386.4
+     - release-1.1.rst
+   * - 1.1 grade
+     - release, commit fe0c7de (tag v1.1), same clone: 1.0 GHz grade, leaves moved from 25 ps, port-clock step before the ECO
+     - every stage, views, sign-off (SIGNOFF OPEN on the items that the testbench cannot run at 1.000 ns), project checks
+     - +27.9 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.1 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,615
+     - 6,426.5
+     - release-1.1.rst

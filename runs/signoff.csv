@@ -16,15 +16,15 @@ jubbah_itp,setup_slack_ns,0.026624
 jubbah_itp,synth_cells,34226
 jubbah_itp,timed_endpoints,42366
 jubbah_itp,wire_length_um,294283
-jubbah_itp_1000,cell_area_um2,6418.55
+jubbah_itp_1000,cell_area_um2,6426.53
 jubbah_itp_1000,core_area_um2,15685.7
 jubbah_itp_1000,die_area_um2,17253.4
 jubbah_itp_1000,excepted_endpoints,1478
 jubbah_itp_1000,exceptions,21
-jubbah_itp_1000,hold_slack_ns,0.002077
+jubbah_itp_1000,hold_slack_ns,0.002131
 jubbah_itp_1000,max_delays_ns,1
 jubbah_itp_1000,period_ns,1
-jubbah_itp_1000,setup_slack_ns,0.017421
+jubbah_itp_1000,setup_slack_ns,0.027884
 jubbah_itp_1000,synth_cells,34226
 jubbah_itp_1000,timed_endpoints,42366
-jubbah_itp_1000,wire_length_um,298279
+jubbah_itp_1000,wire_length_um,298090
