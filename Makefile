@@ -27,8 +27,8 @@ GRADE_CTS_FILES := flow/grade_$(GRADE)/cts_prepare.tcl
 ECO_PORT_LIMIT_PS := 45
 GRADE_ECO_FILES := flow/scripts/eco_port_clock.tcl
 SIGNOFF_NAME := jubbah_itp_$(GRADE)
-# GRADE_WORK names a trial folder. Its stamps hash the folder's name, so it
-# cannot be renamed into place afterwards.
+# GRADE_WORK names a trial folder. Stamps hash contents alone, so a trial
+# folder renamed to build/flow_$(GRADE) is taken as it stands.
 FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(GRADE))
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -64,13 +64,15 @@ GDS_INPUTS := $(STAMPS)/route $(FLOW_FILES) $(BACKEND_FILES) \
 ECO_INPUTS := $(STAMPS)/gds $(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
 	$(GRADE_ECO_FILES)
 
-# A stage runs again only when the hash of its inputs' contents differs
-# from its stamp. File dates play no part, and the names enter the hash
-# relative to the checkout, so a fresh checkout over an existing build, or
-# the build folder moved to another checkout, redoes nothing.
+# A stage runs again only when the hash of its inputs' contents, taken in
+# the order listed, and of its settings (the third argument) differs from its
+# stamp. File dates and folder names play no part, so a fresh checkout over
+# an existing build, the build folder moved to another checkout, or a trial
+# folder renamed into place redoes nothing. A missing input stops the stage.
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$(sha256sum $(patsubst $(CURDIR)/%,%,$(2)) | sha256sum | cut -c1-64) || exit 1; \
+	@hash=$$( { for input in $(2); do sha256sum < "$$input" || exit 1; done; \
+		echo "settings: $(3)"; } | sha256sum | cut -c1-64) || exit 1; \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
@@ -111,7 +113,7 @@ gds: route
 	$(call stage,gds,$(GDS_INPUTS))
 
 eco: gds
-	$(call stage,eco,$(ECO_INPUTS))
+	$(call stage,eco,$(ECO_INPUTS),ECO_PORT_LIMIT_PS=$(ECO_PORT_LIMIT_PS))
 
 # The sign-off command and the project's own checks both run, and the
 # target fails if either does.
@@ -121,14 +123,30 @@ signoff: eco views
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-ci: place
+ci: place cases-check
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run signoff/jubbah_itp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
+	scripts/bench_period_check.sh build/ci/function/bench/obj/bench
 	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
 	$(MAKE) --no-print-directory GRADE=1000 synth
-	signoff run signoff/jubbah_itp_1000.toml -j 4 --only lock,design --out build/ci/grade_1000
+	signoff run signoff/jubbah_itp_1000.toml -j 4 --only lock,design,bench --out build/ci/grade_1000
 	signoff run signoff/jubbah_itp_1000.toml -j 4 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
 	scripts/reset_xcheck.sh
+
+# The testbench's traces, one folder per core period (tests/cases/1176ps for
+# 1.0, tests/cases/1000ps for the grade), are written by tests/gen_cases.py,
+# which fails when a run misses one of its goals. cases-check writes them
+# again in the build folder and compares them with the committed ones.
+.PHONY: cases cases-check
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases > build/cases.log || { cat build/cases.log; exit 1; }
+	tail -n 1 build/cases.log
+	diff -r tests/cases/1176ps build/cases/1176ps
+	diff -r tests/cases/1000ps build/cases/1000ps
 
 # stage recipes, run unconditionally
 .PHONY: do-synth do-floorplan do-place do-cts do-route do-gds do-eco

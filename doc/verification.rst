@@ -6,7 +6,7 @@ The testbench ``jubbah_itp_tb`` (tb/jubbah_itp_tb.sv) drives ``jubbah_itp`` from
 Timing
 ------
 
-``clk`` rises at every multiple of 1,176 ps, and ``apb_pclk`` at 3,333 ps and every 10,000 ps after, so the edges of the two clocks never coincide. Inputs change 100 ps after a ``clk`` edge and 500 ps after a ``pclk`` edge. Outputs are compared 1 ps before the edge. A reset asserted or released inside a cycle is an event of the trace at its own time, at least 20 ps away from any edge.
+``clk`` rises at every multiple of its period P, the period that the testbench is run at (1,176 ps for 1.0, 1,000 ps for the 1.0 GHz grade), with its high phase P/2 long, and ``apb_pclk`` at 3,333 ps and every 10,000 ps after. At both periods the edges of the two clocks never coincide. Inputs change 100 ps after a ``clk`` edge and 500 ps after a ``pclk`` edge. Outputs are compared 1 ps before the edge. A reset asserted or released inside a cycle is an event of the trace at its own time, at least 20 ps away from any edge.
 
 Both resets are asserted from time 0, ``apb_presetn`` is released first and ``rst_n`` about 15 ns later. The outputs at the first two ``clk`` edges and the first ``pclk`` edge are not compared, because the gate-level runs start from arbitrary initial states. From then on every output but ``scan_out`` is compared in every cycle, the prediction outputs also while ``pred_valid`` is low. ``scan_out`` is never compared. The RTL ties it low, and on the stitched netlists each ``scan_out`` is the last flop of its chain, which the functional specification leaves undefined. The testbench holds ``scan_en``, ``scan_mode`` and ``scan_in`` at 0.
 
@@ -19,9 +19,11 @@ Plusargs
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - Run the trace tests/cases/NAME.hex. A missing or empty trace fails the run.
+     - Run the trace tests/cases/Pps/NAME.hex, where P is the period in ps (tests/cases/1176ps/ at 1.176 ns, tests/cases/1000ps/ at 1.000 ns). A missing or empty trace fails the run.
    * - ``+period_ns=P``
-     - Must be 1.176, because the traces are timed for that period. Any other value, or none, fails the run.
+     - The ``clk`` period, which the sign-off command adds from the first clock of design.json (1.176 for 1.0, 1.0 for the grade). The trace's header names the period it was made for, and a run at another period stops before reset with ``period_ns P, the trace FILE is made for Q ns`` and ``BENCH FAIL``. No value fails the run.
+   * - ``+trace=FILE``
+     - Optional: run FILE in place of the trace that ``+test`` and the period choose. The same header check applies. scripts/bench_period_check.sh uses it to run each period's ``workload`` trace at the other period.
 
 A run prints up to ten ``MISMATCH`` lines (time in ns, signal, expected and actual values in hexadecimal) and then ``BENCH FAIL``. A passing run ends with ``BENCH PASS``. A watchdog fails the run 200 ns after the trace should have ended.
 
@@ -38,7 +40,7 @@ A trace is a text file for ``$readmemh``, one 288-bit record in hexadecimal per 
      - Contents
    * - 7
      - header
-     - Length of the trace in ns (bits 31 to 0)
+     - Length of the trace in ns (bits 31 to 0), ``clk`` period in ps that the trace is made for (bits 63 to 32)
    * - 1
      - ``clk`` edge
      - Expected ``clk`` outputs (bits 279 to 218), ``clk`` inputs to drive after the edge (bits 204 to 0)
@@ -61,21 +63,21 @@ A trace is a text file for ``$readmemh``, one 288-bit record in hexadecimal per 
      - end
      -
 
-Fields are packed in port order, first port in the most significant bits: ``fetch_req_ready``, ``fetch_hist_ready``, ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag``, ``res_ready``, ``scan_out`` for the expected ``clk`` outputs (the ``scan_out`` field is written by the generator but not compared), and the input ports of the interface specification in their order for the inputs. The edge records of each clock are taken in order, the n-th ``clk`` record belonging to the edge at n x 1,176 ps.
+Fields are packed in port order, first port in the most significant bits: ``fetch_req_ready``, ``fetch_hist_ready``, ``pred_valid``, ``pred_hit``, ``pred_target``, ``pred_tag``, ``res_ready``, ``scan_out`` for the expected ``clk`` outputs (the ``scan_out`` field is written by the generator but not compared), and the input ports of the interface specification in their order for the inputs. The edge records of each clock are taken in order, the n-th ``clk`` record belonging to the edge at n x P.
 
 At a window end the testbench prints ``FIGURE prediction_rate_pct``, ``FIGURE update_rate_pct``, ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``. A prediction counts when ``pred_valid`` is high and ``fetch_stall`` low at an edge, and a resolve when ``res_valid`` and ``res_ready`` are high. A rate that differs from the expected fraction is a mismatch.
 
 Generator
 ---------
 
-``python3 tests/gen_cases.py [NAME ...]`` rewrites the traces (all of them by default). The generator keeps the rules that the interface specification sets for the fetch unit and the back end:
+``python3 tests/gen_cases.py [NAME ...] [--period-ps P ...]`` (``make cases``) rewrites the traces, all of them at both periods by default, into tests/cases/1176ps/ and tests/cases/1000ps/. Both sets come from the same model, seeds and runs. The traces order ``clk`` and ``pclk`` events by absolute time, so at another period the APB handshakes and the resets fall in other core cycles, and each period has traces of its own. A reset asserted or released inside a cycle keeps its place in the cycle: its offset from the edge is written in ps of a 1,176 ps cycle and scaled to the period. Where a ``pclk`` edge and its drive time push a reset out of its core cycle, the latest free time before the wanted one is taken (once, in ``random`` at 1,000 ps). The generator keeps the rules that the interface specification sets for the fetch unit and the back end:
 
 - a request is held until it is accepted, and a prediction is matched to the oldest request in flight,
 - the outcome report of a block follows the delivery of its prediction, in program order, and a resolve is never accepted before its block's report (except for a discarded block whose report is withheld on purpose),
 - each delivered prediction gets one resolve, d cycles after its delivery, in order unless a case says otherwise,
 - after a mispredict or kill the predictions of younger records are dropped, the mispredicted block's corrected outcome is the next report, and fetch continues on the correct path.
 
-Each run also states goals that are checked on the model side, for instance that a report was offered in each of U0 to U3 of a mispredict or that a chooser preference trained. A run whose goals are not met is not written. The traces are committed, and their total size is kept under 6 MB.
+Each run also states goals that are checked on the model side, for instance that a report was offered in each of U0 to U3 of a mispredict or that a chooser preference trained. ``resets`` holds the goals of the specification's reset test for each domain: the reset asserted alone (the other domain out of reset) in mid-traffic (a request, a report and a resolve offered, or an APB access under way), released alone, and an access offered in the first cycle after it ends, that is the cycle that the first edge of its clock after the release opens (a request for the core, since no tag is live after a core reset, and the setup phase of an access for APB). A run whose goals are not met is not written, and the generator then exits with status 1 (also with ``--keep-going``, which writes it). ``--goals`` lists every goal with its outcome. tests/cases/gen_goal_fault.py is a fault case: it makes the APB agent idle one more cycle after an APB reset, and the generator must then miss that goal and exit 1. ``make cases-check``, which CI runs, writes both sets again in the build folder and compares them with the committed traces. The traces are committed, and each set is kept under 6 MB (5.1 MB at 1,176 ps and 5.0 MB at 1,000 ps).
 
 Runs
 ----
@@ -220,7 +222,7 @@ Gate-level runs and equivalence
 
 The sign-off command runs every test of the testbench on the synthesized netlist and on the final netlist, each from three random initial states and from all ones. In run r06 all 88 of these runs passed. It also proves the final netlist equal to the synthesized netlist and to the RTL. Both proofs are made with ``scan_en`` and ``scan_mode`` at 0 and leave ``scan_out[0]`` to ``scan_out[7]`` out. The bench, the gate-level runs and the proofs therefore never check the scan outputs or the shift path. scripts/scan_shift.py checks them instead, by a shift through every chain of the netlist, and it passed all eight chains of the r06 ECO netlist. The timing of the shift path is checked by sign-off in the ``shift`` mode.
 
-The 1.0 GHz grade is built from the same RTL, and sign-off proves its synthesized and final netlists equal to that RTL. Its testbench, gate-level, coverage and mutant checks do not run, because the locked testbench and its traces are made for 1.176 ns and stop at the grade's 1.000 ns (``BENCH FAIL, after: period_ns 1.000000, the traces are made for 1.176``). They stand in signoff/pending for jubbah_itp_1000. scripts/scan_shift.py, scripts/check_shift_capture.tcl and scripts/reset_xcheck.sh passed on the grade in the release run of version 1.1.
+The 1.0 GHz grade is built from the same RTL and runs the same testbench on its own traces (tests/cases/1000ps/). The full sign-off run of the grade's ECO database from release 1.1 with these traces passed the bench (11 of 11 runs), the gate-level runs (88 of 88), coverage (467 of 467 lines and 157 of 157 branches) and mutants (29 of 30 and 20 of 20, the same survivor as at 1.176 ns), and 1.0's run on r06 gave the same figures with the rewritten testbench (runs/t01-testbench-both-periods.rst).
 
 Bench change after the first routed database
 --------------------------------------------

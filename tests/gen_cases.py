@@ -23,7 +23,14 @@ def design_table_count():
 
 TAGGED_TABLES = design_table_count()
 
-CLK_PERIOD = 1176
+# The core period is set for each set of traces (--period-ps). The traces of
+# 1.0 are made at 1,176 ps and those of the 1.0 GHz grade at 1,000 ps, each in
+# tests/cases/<period>ps/.
+PERIODS_PS = (1176, 1000)
+CLK_PERIOD = PERIODS_PS[0]
+# Reset offsets inside a cycle are written in ps of a 1,176 ps cycle and
+# scale with the period, so that each reset keeps its place in the cycle.
+OFFSET_BASE_PS = 1176
 PCLK_PERIOD = 10000
 PCLK_FIRST = 3333
 CLK_DRIVE = 100
@@ -119,6 +126,7 @@ class Engine:
         self.goals = []
         self.notes = []
         self.log = []
+        self.resets = []
         self.records.append([KIND_HEADER, 0, 0, 0])
         self.model.set_rst_n(0)
         self.model.set_presetn(0)
@@ -152,6 +160,7 @@ class Engine:
         self.last_pclk_record = record
         self.pclk_edges += 1
         self.last_event_ps = time_ps
+        self._after_release("apb", sampled)
         self.apb.observe(before, sampled)
         self.apb.drive()
 
@@ -174,6 +183,7 @@ class Engine:
         self.last_event_ps = time_ps
         after = self.model.clk_outputs()
         self.log.append((edge, before, sampled))
+        self._after_release("core", sampled)
         if self.window is not None:
             self.window["cycles"] += 1
             if before["pred_valid"] and not sampled["fetch_stall"]:
@@ -203,42 +213,99 @@ class Engine:
             raise GoalError(f"{self.name}: {what} not reached in {limit} cycles")
 
     # reset events inside a clk cycle
+    def _event_clash(self, time_ps, domain):
+        for edge in range(max(0, self.pclk_edges - 2), self.pclk_edges + 2):
+            pclk_ps = self.pclk_time(edge)
+            if abs(time_ps - pclk_ps) < EVENT_MARGIN:
+                return True
+            if domain == "pclk" and pclk_ps < time_ps <= pclk_ps + PCLK_DRIVE + EVENT_MARGIN:
+                return True
+        return False
+
     def _event_time(self, offset_ps, domain):
-        time_ps = self.now_ps() + offset_ps
-        while True:
-            clash = False
-            for edge in range(max(0, self.pclk_edges - 2), self.pclk_edges + 2):
-                pclk_ps = self.pclk_time(edge)
-                if abs(time_ps - pclk_ps) < EVENT_MARGIN:
-                    clash = True
-                if domain == "pclk" and pclk_ps < time_ps <= pclk_ps + PCLK_DRIVE + EVENT_MARGIN:
-                    clash = True
-            if not clash:
-                break
+        wanted_ps = self.now_ps() + offset_ps
+        time_ps = wanted_ps
+        while self._event_clash(time_ps, domain):
             time_ps += 3 * EVENT_MARGIN + PCLK_DRIVE if domain == "pclk" else 2 * EVENT_MARGIN
         low = self.now_ps() + CLK_DRIVE + EVENT_MARGIN
         high = self.now_ps() + CLK_PERIOD - EVENT_MARGIN
+        if time_ps > high:
+            # pushed out of the cycle by a pclk edge and its drive time (a
+            # short period): take the latest free time before the wanted one
+            time_ps = min(wanted_ps, high)
+            while time_ps >= low and self._event_clash(time_ps, domain):
+                time_ps -= EVENT_MARGIN
         if not low <= time_ps <= high:
             raise ValueError(f"reset event at {time_ps} ps does not fit the cycle after {self.now_ps()} ps")
         if time_ps <= self.last_event_ps:
             raise ValueError("reset event out of order")
         return time_ps
 
+    def scaled(self, offset_ps):
+        return offset_ps * CLK_PERIOD // OFFSET_BASE_PS
+
     def core_reset(self, level, offset_ps=600):
-        time_ps = self._event_time(offset_ps, "clk")
+        time_ps = self._event_time(self.scaled(offset_ps), "clk")
         self._pclk_before(time_ps)
+        self._log_reset("core", level, time_ps)
         self.model.set_rst_n(level)
         self.rst_n = level
         self.records.append([KIND_RST, 0, 0, (level << 32) | time_ps])
         self.last_event_ps = time_ps
 
     def apb_reset(self, level, offset_ps=600):
-        time_ps = self._event_time(offset_ps, "pclk")
+        time_ps = self._event_time(self.scaled(offset_ps), "pclk")
         self._pclk_before(time_ps)
+        self._log_reset("apb", level, time_ps)
         self.model.set_presetn(level)
         self.presetn = level
         self.records.append([KIND_PRESET, 0, 0, (level << 32) | time_ps])
         self.last_event_ps = time_ps
+
+    # What each reset met: at its assertion, whether the other domain was out
+    # of reset and traffic was offered (a request, a report and a resolve, or
+    # an APB access under way); after its release, the inputs sampled at the first two edges
+    # of its own clock. The first of those edges opens the first cycle after
+    # the reset ends, and the second closes it.
+    def _log_reset(self, domain, level, time_ps):
+        if domain == "core":
+            other = self.presetn == 1
+            traffic = bool(offering_all(self))
+        else:
+            other = self.rst_n == 1
+            traffic = self.apb.current is not None
+        self.resets.append({"domain": domain, "level": level, "time_ps": time_ps,
+                            "other_out_of_reset": other, "traffic": traffic, "after": []})
+
+    def _after_release(self, domain, sampled):
+        for event in self.resets:
+            if event["domain"] == domain and event["level"] == 1 and len(event["after"]) < 2:
+                event["after"].append(dict(sampled))
+
+    def last_reset(self, domain, level):
+        found = [event for event in self.resets if event["domain"] == domain and event["level"] == level]
+        if not found:
+            raise GoalError(f"{self.name}: no {domain} reset with level {level}")
+        return found[-1]
+
+    def reset_alone_goals(self, domain, assertion, release):
+        """Goals of the specification's reset test: the reset alone, asserted
+        in mid-traffic, and an access offered in the first cycle after it ends."""
+        name = "core" if domain == "core" else "APB"
+        self.goal(assertion["level"] == 0 and assertion["other_out_of_reset"] and assertion["traffic"],
+                  f"{name} reset alone, asserted in mid-traffic at {assertion['time_ps']} ps")
+        self.goal(release["level"] == 1 and release["other_out_of_reset"],
+                  f"{name} reset alone, released at {release['time_ps']} ps")
+        after = release["after"]
+        if domain == "core":
+            # no tag is live after a core reset, so a request is the access
+            # that the core can be offered then
+            offered = len(after) == 2 and after[1]["fetch_req_valid"] == 1
+            text = "a request offered in the first cycle after the core reset ends"
+        else:
+            offered = len(after) == 2 and after[1]["apb_psel"] == 1 and after[1]["apb_penable"] == 0
+            text = "an access starts in the first cycle after the APB reset ends"
+        self.goal(offered, text)
 
     # rate window
     def window_start(self):
@@ -295,7 +362,8 @@ class Engine:
         if self.last_pclk_record is not None:
             self.last_pclk_record[3] = pack(APB_INPUTS, self.ain)
         end_ns = self.now_ps() // 1000 + 1
-        self.records[0][3] = end_ns
+        # header: trace length in ns, and the core period it is made for
+        self.records[0][3] = (CLK_PERIOD << 32) | end_ns
         self.records.append([KIND_END, 0, 0, 0])
         if len(self.records) > TRACE_DEPTH:
             raise ValueError(f"{self.name}: {len(self.records)} records exceed {TRACE_DEPTH}")
@@ -996,6 +1064,7 @@ def case_resets():
     # core reset with all ports offered
     engine.run_until(lambda: offering_all(engine), 200, "all three ports offered")
     engine.core_reset(0, 650)
+    core_assertion = engine.last_reset("core", 0)
     edge = engine.clk_edges + 1
     engine.run(3)
     sampled = outputs_at(engine, edge)
@@ -1004,9 +1073,11 @@ def case_resets():
     busy = apb.read(STATUS)
     engine.run(4)
     engine.core_reset(1, 400)
+    core_release = engine.last_reset("core", 1)
     first = engine.clk_edges + 1
     apb.read(STATUS)
     engine.wait_walk()
+    engine.reset_alone_goals("core", core_assertion, core_release)
     engine.goal(engine.clk_edges - first >= 128, "initialization walk after the core reset")
     engine.goal(engine.model.ctrl_core == 0x5, "core copy of CTRL reloaded after the core reset")
     engine.run(300)
@@ -1038,16 +1109,19 @@ def case_resets():
     engine.run(2)
     engine.goal(not pending.done, "second CTRL write is waiting")
     engine.apb_reset(0, 700)
+    apb_assertion = engine.last_reset("apb", 0)
     apb.abort()
     reset_edge = engine.clk_edges
     engine.run(25)
     engine.apb_reset(1, 200)
+    apb_release = engine.last_reset("apb", 1)
     first_read = apb.read(CTRL)
     apb.read(STATUS)
     apb.write(CTRL, 0x7)
     apb.read(CTRL)
     engine.run(300)
     engine.goal(first_read.done and not first_read.pslverr, "access right after the apb reset")
+    engine.reset_alone_goals("apb", apb_assertion, apb_release)
     engine.goal(all(before["res_ready"] for number, before, _ in engine.log if number > reset_edge),
                 "no walk after an apb reset alone")
     engine.goal(engine.model.ctrl_core == 0x7, "core copy of CTRL after the apb reset and write")
@@ -1898,28 +1972,54 @@ CASES = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="write the testbench traces")
+    global CLK_PERIOD
+    parser = argparse.ArgumentParser(
+        description="write the testbench traces, each set into tests/cases/<period>ps/")
     parser.add_argument("names", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--keep-going", action="store_true", help="write traces whose goals were missed")
+    parser.add_argument("--period-ps", type=int, action="append",
+                        help=f"core period of a set of traces (default: {', '.join(map(str, PERIODS_PS))})")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"),
+                        help="folder that takes one subfolder per period")
+    parser.add_argument("--keep-going", action="store_true",
+                        help="also write traces whose goals were missed (the exit status is still 1)")
+    parser.add_argument("--goals", action="store_true", help="list every goal with its outcome")
     arguments = parser.parse_args()
     names = arguments.names or list(CASES)
+    periods = arguments.period_ps or list(PERIODS_PS)
     failed = False
-    for name in names:
-        engine = CASES[name]()
-        path = os.path.join(arguments.out, name + ".hex")
-        missed = [text for ok, text in engine.goals if not ok]
-        if missed and not arguments.keep_going:
-            failed = True
-            print(f"{name}: {len(missed)} goals missed, trace not written")
+    for period in periods:
+        if period <= 2 * (CLK_DRIVE + EVENT_MARGIN):
+            raise SystemExit(f"period {period} ps leaves no room for the reset events")
+        CLK_PERIOD = period
+        folder = os.path.join(arguments.out, f"{period}ps")
+        os.makedirs(folder, exist_ok=True)
+        for name in names:
+            try:
+                engine = CASES[name]()
+            except GoalError as error:
+                failed = True
+                print(f"{period} ps {name}: {error}, trace not written")
+                continue
+            path = os.path.join(folder, name + ".hex")
+            missed = [text for ok, text in engine.goals if not ok]
+            if missed:
+                failed = True
+            if missed and not arguments.keep_going:
+                print(f"{period} ps {name}: {len(missed)} goals missed, trace not written")
+                for text in missed:
+                    print(f"  missed: {text}")
+                for text in engine.notes:
+                    print(f"  {text}")
+                continue
+            count = engine.finish(path)
+            print(f"{period} ps {name}: {count} records, {engine.clk_edges} cycles, "
+                  f"{os.path.getsize(path)} bytes, {len(engine.goals) - len(missed)}/{len(engine.goals)} goals")
+            if arguments.goals:
+                for ok, text in engine.goals:
+                    print(f"  {'reached' if ok else 'MISSED'}: {text}")
             for text in engine.notes:
                 print(f"  {text}")
-            continue
-        count = engine.finish(path)
-        print(f"{name}: {count} records, {engine.clk_edges} cycles, {os.path.getsize(path)} bytes, "
-              f"{len(engine.goals) - len(missed)}/{len(engine.goals)} goals")
-        for text in engine.notes:
-            print(f"  {text}")
+    print("every goal reached" if not failed else "GOALS MISSED: generation failed")
     return 1 if failed else 0
 
 
