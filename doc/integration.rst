@@ -527,25 +527,67 @@ The grade is not signed off. Every physical check of sign-off passes on it, but 
 
 The slack figures come from scripts/port_slack.py on the release run's sign-off output: the worst slack at an endpoint whose worst path starts or ends at a port of the group. The SS and FF clock rows are the flow's final report of the ECO database, which sign-off's timing matches, and the TT mean is sign-off's. Sign-off allows the port registers 50 ps from the mean. The chip must treat the ``clk`` pin of each copy of the grade as a sink that already carries the mean arrival above, as for 1.0. ``apb_pclk`` and the ``shift`` mode are as in 1.0.
 
-Power and IR drop of the grade were not measured by sign-off, because the workload run of the locked testbench does not run at 1.000 ns. The figures below are an estimate from run r06's sign-off power at 850 MHz, with the dynamic power of the standard cells and the macros' Liberty power (almost all clock power, four edges of 1.345 pJ per cycle) scaled by 1,176/1,000, the leakage kept, and the 2.5 mW for each macro of the limits added as in 1.0. The grade has 1% more cells than r06 and a few SLVT clock buffers, which the estimate leaves out.
+Sign-off measures power and IR drop of the grade as for 1.0, at TT on the activity of the ``workload`` run at 1.000 ns (its own trace, tests/cases/1000ps/workload.hex). The figures below come from ``signoff run signoff/jubbah_itp_1000.toml`` on release 1.1's grade ECO database with that trace (runs/t01-testbench-both-periods.rst). As for 1.0, the macros are counted at the power of the kit's typical-only model plus the 2.5 mW of the limits, so the macro figure and the total are estimates.
 
-.. list-table:: Power of the grade at TT on the workload, estimate
+.. list-table:: Power of the grade at TT on the workload (sign-off)
    :header-rows: 1
 
    * - Part
      - One copy (mW)
      - 96 copies (mW)
-   * - Register-file macros, Liberty model
+     - Estimate of release 1.1, one copy (mW)
+   * - Register-file macros, estimate
+     - 80.14
+     - 7,693.8
+     - 80.16
+   * - of which the kit's Liberty model
+     - 55.14
+     - 5,293.8
      - 55.16
-     - 5,295.4
-   * - 2.5 mW for each macro
+   * - of which 2.5 mW for each macro
      - 25.00
      - 2,400.0
-   * - Standard cells
+     - 25.00
+   * - Clock tree
+     - 6.14
+     - 589.9
+     - 
+   * - Registers
+     - 7.53
+     - 722.7
+     - 
+   * - Logic
+     - 3.66
+     - 351.8
+     - 
+   * - Standard cells together
+     - 17.34
+     - 1,664.4
      - 17.38
-     - 1,668.5
-   * - Total
+   * - Total, estimate
+     - 97.48
+     - 9,358.2
      - 97.54
-     - 9,363.8
 
-The static drop scales with the current, so the grade drops about 2.2% (15.7 mV) on ``VDD`` and 2.7% (19.0 mV) on ``VSS`` at TT by the same estimate, under the 3% limit. The chip grid may then add at most about 0.8% on ``VDD`` and 0.3% on ``VSS``. Area is that of 1.0: 17,253.4 um2 for one copy and 1.656 mm2 for 96.
+Release 1.1 had estimated the grade's power from run r06's sign-off power at 850 MHz, with the dynamic power of the standard cells and the macros' Liberty power scaled by 1,176/1,000 and the leakage kept. The measurement is 0.06 mW lower. The workload run makes the same transfers in the same cycles at both periods, so its activity per cycle is that of 1.0, and the scaling held: the macros' model is almost all clock power (four edges of 1.345 pJ per cycle), and the standard cells differ by 0.04 mW, the difference between the grade's placed and repaired netlist (1% more cells, a few SLVT clock buffers) and r06's, which the estimate left out. Leakage is 1.35 mW in both.
+
+.. list-table:: Static IR drop of the grade at TT (sign-off)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst place
+     - Estimate of release 1.1
+     - Left to the chip grid within 3%
+   * - ``VDD``
+     - 2.22% (15.5 mV)
+     - macro of ``g_table[5]``, (63.4, 47.2) um
+     - 2.2% (15.7 mV)
+     - 0.78% (5.5 mV)
+   * - ``VSS``
+     - 2.69% (18.8 mV)
+     - macro of ``g_table[5]``, (63.4, 46.8) um
+     - 2.7% (19.0 mV)
+     - 0.31% (2.2 mV)
+
+The grade uses 1.0's grid, and both rails stay under the 3% limit. The release 1.1 estimate scaled r06's drop with the total current and is within 0.2 mV of the measurement on each rail. The drop assumes ideal feed points over every M9 strap, as for 1.0, and rests on the macros' estimated power. Dynamic drop was not analysed. Area is that of 1.0: 17,253.4 um2 for one copy and 1.656 mm2 for 96.

@@ -646,7 +646,7 @@ Port paths take the most, and nearly all of them lie on four 46-bit buses that r
 Speed grade 1.0 GHz
 -------------------
 
-The 1.0 GHz grade is the frozen RTL (``TAGGED_TABLES`` = 8, ten macros) built for ``clk`` at 1.000 ns in the outline, pin edges and pin order of version 1.0, so that it drops into the same slot. Everything in this document holds for it except the core period and the figures derived from it. Its sign-off configuration is signoff/jubbah_itp_1000.toml with the limits in signoff/jubbah_itp_1000.limits.toml, its design file design_1000.json (the sources and testbench of design.json, with ``clk`` at 1.000 ns), and its constraints and flow settings lie in flow/grade_1000/. ``make GRADE=1000 <target>`` builds it in build/synth_1000 and build/flow_1000, and ``make signoff-1000`` runs its sign-off. Version 1.0 keeps its own files and rebuilds unchanged.
+The 1.0 GHz grade is the frozen RTL (``TAGGED_TABLES`` = 8, ten macros) built for ``clk`` at 1.000 ns in the outline, pin edges and pin order of version 1.0, so that it drops into the same slot. Everything in this document holds for it except the core period and the figures derived from it. Its sign-off configuration is signoff/jubbah_itp_1000.toml with the limits in signoff/jubbah_itp_1000.limits.toml, its design file design_1000.json (the sources and testbench of design.json, with ``clk`` at 1.000 ns, at which the testbench reads the traces made for that period, tests/cases/1000ps/), and its constraints and flow settings lie in flow/grade_1000/. ``make GRADE=1000 <target>`` builds it in build/synth_1000 and build/flow_1000, and ``make signoff-1000`` runs its sign-off. Version 1.0 keeps its own files and rebuilds unchanged.
 
 Synthesis maps for the grade's period (ABC's delay target of 1,000 ps). The netlist is byte-identical to 1.0's (34,226 cells), because the mapping script already maps for delay.
 
@@ -827,7 +827,7 @@ Three runs built the grade, each judged by sign-off. Run g01 used 1.0's flow unc
      - 37,511
      - 37,615
 
-In the release run every class passes, the resolve tag holds the block's worst setup path, and the SLVT share is 0.64% (240 cells, the repairs' swaps and one clock buffer). Sign-off passes every check that does not need the testbench. The locked testbench runs only at 1.176 ns, so its runs, the gate-level runs, coverage, mutants, power, IR drop and the bench-rate goals cannot pass at 1.000 ns, and the grade is not signed off. Those items stand in signoff/pending, and doc/integration.rst gives power and IR drop as estimates.
+In the release run every class passes, the resolve tag holds the block's worst setup path, and the SLVT share is 0.64% (240 cells, the repairs' swaps and one clock buffer). Sign-off passed every check that does not need the testbench, which then ran only at 1.176 ns. Once the testbench ran at any period on traces of its own (tests/cases/1000ps/), the full sign-off run on the same database gave SIGNOFF PASS, with the testbench, gate-level runs, coverage, mutants, power, IR drop and both bench-rate goals measured at 1.000 ns (runs/t01-testbench-both-periods.rst). doc/integration.rst gives the grade's measured power and IR drop.
 
 Scan
 ----
@@ -850,7 +850,7 @@ Sign-off
 
 The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of this specification from signoff/jubbah_itp.limits.toml, which the project does not change: the cell ceiling, the 3% drop, the routing layers, the macro power, the clocks, the port budgets and the goals. The configuration adds what follows the implementation: the synthesized netlist, the final database and the GDS, the two modes with their SDC files, the project's model of the macro (macros/fakeregfile_128x64.v), the scan logic inserted on the layout, every crossing with its reason, and the allowed unread inputs, constant outputs and lockup latches. Each check that does not pass yet stands in signoff/pending with its cause.
 
-``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock and design checks and ``signoff run --early`` on its synthesized netlist. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
+``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. It also writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the testbench once on each period's ``workload`` trace at the other period, where it must stop (scripts/bench_period_check.sh). The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
 
 .. list-table:: The project's own checks
    :header-rows: 1

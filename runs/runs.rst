@@ -204,3 +204,14 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,615
      - 6,426.5
      - release-1.1.rst
+   * - t01
+     - testbench at both periods (commit ea882f3): 1.0 on run r06's ECO database and the grade on release 1.1's, no database rebuilt
+     - full sign-off of both: SIGNOFF PASS for 1.0, and for the grade with the bench, gate-level, coverage, mutant, power and IR-drop checks run at 1.000 ns for the first time
+     - +26.6 / +27.9 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 / +2.1 (FF, sign-off, ECO, extracted)
+     - 0
+     - drc check passes
+     - 37,285 / 37,615
+     - 6,386.4 / 6,426.5
+     - t01-testbench-both-periods.rst

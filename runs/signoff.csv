@@ -16,6 +16,10 @@ jubbah_itp,setup_slack_ns,0.026624
 jubbah_itp,synth_cells,34226
 jubbah_itp,timed_endpoints,42366
 jubbah_itp,wire_length_um,294283
+jubbah_itp_1000,bench_prediction_rate_pct,100
+jubbah_itp_1000,bench_update_rate_pct,100
+jubbah_itp_1000,bench_window_end_ns,3356
+jubbah_itp_1000,bench_window_start_ns,957
 jubbah_itp_1000,cell_area_um2,6426.53
 jubbah_itp_1000,core_area_um2,15685.7
 jubbah_itp_1000,die_area_um2,17253.4
@@ -24,6 +28,7 @@ jubbah_itp_1000,exceptions,21
 jubbah_itp_1000,hold_slack_ns,0.002131
 jubbah_itp_1000,max_delays_ns,1
 jubbah_itp_1000,period_ns,1
+jubbah_itp_1000,power_mw,97.4809
 jubbah_itp_1000,setup_slack_ns,0.027884
 jubbah_itp_1000,synth_cells,34226
 jubbah_itp_1000,timed_endpoints,42366
