@@ -447,11 +447,11 @@ S2 starts at the macro read, so its slack rests on the register file's typical-o
 Speed grade 1.0 GHz
 -------------------
 
-The 1.0 GHz grade of ``jubbah_itp`` is the same RTL built for ``clk`` at 1.000 ns. It has the outline, pins, layers and supply straps of version 1.0, so that it drops into the same slot and its LEF abstract has the same size and pins. Its views are written by ``make GRADE=1000 views`` into build/views_1000 under the same names (GDS, LEF, the four Liberty models, netlist, SPEF and the SDC view) and checked by scripts/check_views.py with the grade's func.sdc. The models are used as described in Using the timing models, above. The figures below come from the release run of version 1.1 (runs/release-1.1.rst) unless a run is named.
+The 1.0 GHz grade of ``jubbah_itp`` is the same RTL built for ``clk`` at 1.000 ns. It has the outline, pins, layers and supply straps of version 1.0, so that it drops into the same slot and its LEF abstract has the same size and pins. Its views are written by ``make GRADE=1000 views`` into build/views_1000 under the same names (GDS, LEF, the four Liberty models, netlist, SPEF and the SDC view) and checked by scripts/check_views.py with the grade's func.sdc. The models are used as described in Using the timing models, above. The figures below come from the release run of version 1.2 (runs/release-1.2.rst), which rebuilt the design of release 1.1 (runs/release-1.1.rst) with the same sign-off figures, unless a run is named.
 
-The grade is not signed off. Every physical check of sign-off passes on it, but the locked testbench runs only at 1.176 ns, so the testbench, gate-level, coverage, mutant, power and IR-drop checks cannot run at the grade's period (README, Status). Its function is that of 1.0's RTL, to which sign-off proves its netlists equal.
+The grade is signed off: ``signoff run signoff/jubbah_itp_1000.toml`` gives SIGNOFF PASS on its ECO database in both modes at SS, TT and FF, with its testbench, gate-level runs, coverage, mutants, power and IR drop measured at 1.000 ns on the traces of that period (README, Status).
 
-.. list-table:: Port budgets of the grade and their slack (sign-off, release 1.1)
+.. list-table:: Port budgets of the grade and their slack (sign-off, releases 1.1 and 1.2)
    :header-rows: 1
 
    * - Ports

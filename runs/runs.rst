@@ -215,3 +215,25 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,285 / 37,615
      - 6,386.4 / 6,426.5
      - t01-testbench-both-periods.rst
+   * - 1.2
+     - release, commit f711d19 (tag v1.2), clean clone, empty build folder: version 1.0
+     - every stage, views, sign-off, project checks, ``signoff run --release`` and ``make checks-selftest``
+     - +26.6 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,285
+     - 6,386.4
+     - release-1.2.rst
+   * - 1.2 grade
+     - release, commit f711d19 (tag v1.2), same clone: 1.0 GHz grade, traces at 1,000 ps
+     - every stage, views, sign-off (SIGNOFF PASS), project checks and ``signoff run --release``
+     - +27.9 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.1 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,615
+     - 6,426.5
+     - release-1.2.rst
