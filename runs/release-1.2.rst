@@ -91,9 +91,11 @@ Project checks on planted faults
    11 passed, 0 failed
    PASS core_size at a 50% target: caught ([ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3)
 
+``make GRADE=1000 checks-selftest`` then ran on the grade's databases and views, with the grade's constraints, and also caught every fault (11 passed, 0 failed, and the core-size fault) with exit 0 after 732 s.
+
 Before the tag, the same target ran at f711d19 on release 1.1's 1.0 build and caught 11 of 11 in the script and the core-size fault (602 s).
 
 CI
 --
 
-``.ci/run`` from a clean clone with an empty HOME passed at commit ea882f3 in 937 s, with ``make cases-check`` (every goal reached, both sets of traces equal to the committed ones), the period check and the grade's bench (11 of 11). The commits after it change documents, run records and runs/signoff.csv only.
+``.ci/run`` from a clean clone with an empty HOME passed at commit ea882f3 in 937 s, with ``make cases-check`` (every goal reached, both sets of traces equal to the committed ones), the period check and the grade's bench (11 of 11). It passed again at commit 296807c, which adds this record to the tag's tree, in 1,104 s, while the grade's selftest ran beside it.
