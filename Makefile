@@ -31,9 +31,20 @@ SIGNOFF_NAME := jubbah_itp_$(GRADE)
 # folder renamed to build/flow_$(GRADE) is taken as it stands.
 FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(GRADE))
 endif
+# VARIANT=eco1 takes checks, views and sign-off to functional ECO 1
+# (version 1.3), made on the 1.0 database; eco is the hand-off of 1.0 and of
+# the grade
+VARIANT ?= eco
+ifeq ($(VARIANT),eco1)
+ifneq ($(GRADE),)
+$(error VARIANT=eco1 is made on the 1.0 database only)
+endif
+SIGNOFF_NAME := jubbah_itp_eco1
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))
-CHECKS_WORK := $(CURDIR)/build/checks$(if $(GRADE),_$(GRADE))
+VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))$(if $(filter eco1,$(VARIANT)),_eco1)
+CHECKS_WORK := $(CURDIR)/build/checks$(if $(GRADE),_$(GRADE))$(if $(filter eco1,$(VARIANT)),_eco1)
+VARIANT_SUFFIX := $(if $(filter eco1,$(VARIANT)),_eco1)
 
 include flow/synth.mk
 
@@ -117,10 +128,13 @@ eco: gds
 
 # The sign-off command and the project's own checks both run, and the
 # target fails if either does.
-signoff: eco views
+# For 1.0 the target goes on to functional ECO 1, made on the database just
+# signed off, and signs that off too.
+signoff: $(VARIANT) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(if $(GRADE)$(filter eco1,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco1 signoff || status=1;) \
 	exit $$status
 
 ci: place cases-check
@@ -132,6 +146,28 @@ ci: place cases-check
 	signoff run signoff/jubbah_itp_1000.toml -j 4 --only lock,design,bench --out build/ci/grade_1000
 	signoff run signoff/jubbah_itp_1000.toml -j 4 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
 	scripts/reset_xcheck.sh
+
+# Functional ECO 1 (version 1.3, CTRL.ALLOC_OFF) on the 1.0 database. The
+# RTL, model and generator of 1.0 stay as released; the patches in eco/ are
+# applied to copies in build/eco1/src, which design_eco1.json names.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco1-src synth-eco1
+eco1-src:
+	rm -rf $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new/tests
+	cp -r rtl model $(ECO1_SRC).new/
+	cp tests/gen_cases.py $(ECO1_SRC).new/tests/
+	for patch in $(ECO1_PATCHES); do \
+		patch --quiet --strip=1 --fuzz=0 --no-backup-if-mismatch --directory=$(ECO1_SRC).new < $$patch || exit 1; \
+	done
+	rm -rf $(ECO1_SRC)
+	mv $(ECO1_SRC).new $(ECO1_SRC)
+
+# the patched RTL through the 1.0 synthesis script
+synth-eco1: eco1-src
+	$(MAKE) --no-print-directory SYNTH_DIR=build/synth_eco1 SYNTH_DESIGN=design_eco1.json \
+		FLOW_WORK=$(CURDIR)/build/eco1 synth
 
 # The testbench's traces, one folder per core period (tests/cases/1176ps for
 # 1.0, tests/cases/1000ps for the grade), are written by tests/gen_cases.py,
@@ -147,6 +183,18 @@ cases-check:
 	tail -n 1 build/cases.log
 	diff -r tests/cases/1176ps build/cases/1176ps
 	diff -r tests/cases/1000ps build/cases/1000ps
+
+# the ECO's traces, from the patched model and generator
+.PHONY: cases-eco1 cases-eco1-check
+cases-eco1: eco1-src
+	python3 $(ECO1_SRC)/tests/gen_cases.py --period-ps 1176 --out tests/cases/eco1
+
+cases-eco1-check: eco1-src
+	rm -rf build/eco1/cases
+	python3 $(ECO1_SRC)/tests/gen_cases.py --period-ps 1176 --out build/eco1/cases > build/eco1/cases.log \
+		|| { cat build/eco1/cases.log; exit 1; }
+	tail -n 1 build/eco1/cases.log
+	diff -r tests/cases/eco1/1176ps build/eco1/cases/1176ps
 
 # stage recipes, run unconditionally
 .PHONY: do-synth do-floorplan do-place do-cts do-route do-gds do-eco
@@ -194,7 +242,7 @@ do-gds:
 # repaired or passed on unchanged. Unchanged, the routed database's final
 # report, parasitics and GDS are copied over as they are.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco
-ECO_NO_ACCESS := $(ECO_RESULTS)/eco_no_access.txt
+HANDOFF := $(FLOW_WORK)/results/asap7/jubbah_itp/$(VARIANT)
 # A detailed route that stops with DRT-1231 (a pin without an access point)
 # is run again, in a new session, with that pin's net stripped of its wires
 # too, up to ECO_ROUTE_ROUNDS times (flow/scripts/eco_route.tcl).
@@ -222,27 +270,53 @@ endif
 		mkdir -p $(FLOW_WORK)/reports/asap7/jubbah_itp/eco; \
 		cp $(REPORTS)/6_final_* $(FLOW_WORK)/reports/asap7/jubbah_itp/eco/; \
 	else \
-		round=1; \
-		until $(call ORFS_RUN,flow/scripts/eco_route.tcl,7_eco_route_$$round) \
-				ECO_RESULTS=$(ECO_RESULTS) ECO_NO_ACCESS=$(ECO_NO_ACCESS); do \
-			pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-				$(LOGS)/7_eco_route_$$round.log); \
-			if [ -z "$$pin" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ] || grep -qxF "$$pin" $(ECO_NO_ACCESS) 2>/dev/null; then \
-				echo "ECO route failed in round $$round: see $(LOGS)/7_eco_route_$$round.log"; exit 1; \
-			fi; \
-			echo "$$pin" >> $(ECO_NO_ACCESS); \
-			echo "ECO route round $$round stopped on $$pin (DRT-1231); its net is routed again"; \
-			round=$$((round + 1)); \
-		done; \
+		$(call eco_route,$(ECO_RESULTS),7_eco_route) && \
 		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
 	fi
+
+# detailed route of an ECO's results folder (1), in rounds logged as (2)_N
+define eco_route
+	round=1; \
+	until $(call ORFS_RUN,flow/scripts/eco_route.tcl,$(2)_$$round) \
+			ECO_RESULTS=$(1) ECO_NO_ACCESS=$(1)/eco_no_access.txt; do \
+		pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(LOGS)/$(2)_$$round.log); \
+		if [ -z "$$pin" ] || [ $$round -ge $(ECO_ROUTE_ROUNDS) ] || grep -qxF "$$pin" $(1)/eco_no_access.txt 2>/dev/null; then \
+			echo "ECO route failed in round $$round: see $(LOGS)/$(2)_$$round.log"; exit 1; \
+		fi; \
+		echo "$$pin" >> $(1)/eco_no_access.txt; \
+		echo "ECO route round $$round stopped on $$pin (DRT-1231); its net is routed again"; \
+		round=$$((round + 1)); \
+	done
+endef
+
+# Functional ECO 1 (version 1.3): the netlist change of eco/rtl.patch made
+# on the hand-off database of 1.0, routed incrementally, then extracted and
+# streamed by the flow's final report and GDS steps of its own variant.
+ECO1_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco1
+ECO1_INPUTS := $(STAMPS)/eco $(CURDIR)/build/eco1/stamps/synth eco/rtl.patch $(FLOW_FILES) $(BACKEND_FILES) \
+	flow/scripts/eco1.tcl flow/scripts/eco_route.tcl flow/scripts/global_route_setup.tcl
+.PHONY: eco1 do-eco1
+eco1: eco synth-eco1
+	@test -z "$(GRADE)" || { echo "eco1 is made on the 1.0 database only"; exit 1; }
+	$(call stage,eco1,$(ECO1_INPUTS))
+
+do-eco1:
+	rm -rf $(ECO1_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco1 $(FLOW_WORK)/reports/asap7/jubbah_itp/eco1
+	rm -f $(LOGS)/7_eco1*.log
+	mkdir -p $(ECO1_RESULTS)
+	$(call ORFS_RUN,flow/scripts/eco1.tcl,7_eco1) ECO1_ODB=$(ECO_RESULTS)/6_final.odb \
+		ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ECO1_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+		ECO1_RESULTS=$(ECO1_RESULTS)
+	$(call eco_route,$(ECO1_RESULTS),7_eco1_route)
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # own checks of the targets that signoff does not measure, on the newest
 # database unless CHECK_DB names one
-CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
+CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(HANDOFF)/6_final.odb))
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(dir $(CHECK_DB))6_final.spef))
 .PHONY: checks checks-selftest
 checks checks-selftest: export FLOW_CONSTRAINTS_DIR = $(CURDIR)/$(CONSTRAINTS_DIR)
@@ -254,7 +328,7 @@ checks:
 	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECKS_WORK)/scan || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
 	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh || status=1; \
-	python3 scripts/check_views.py $(VIEWS_DIR) $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+	python3 scripts/check_views.py $(VIEWS_DIR) $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.spef \
 		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) \
 		--work $(CHECKS_WORK)/views || status=1; \
 	exit $$status
@@ -274,13 +348,13 @@ checks-selftest:
 
 # hand-off views of the final (ECO) database: GDS, LEF, Liberty at SS and FF,
 # routed netlist, SPEF, SDC
-VIEWS_FROM = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO_RESULTS)/6_final.spef \
-	VIEWS_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_FROM = VIEWS_ODB=$(HANDOFF)/6_final.odb VIEWS_SPEF=$(HANDOFF)/6_final.spef \
+	VIEWS_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc VIEWS_GDS=$(HANDOFF)/6_final.gds VIEWS_DIR=$(VIEWS_DIR)
 .PHONY: views
-views: eco
+views: $(VARIANT)
 	rm -f $(VIEWS_DIR)/*.lib
-	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow) VIEWS_CORNER=slow $(VIEWS_FROM)
-	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast) VIEWS_CORNER=fast $(VIEWS_FROM)
+	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_1_views_slow$(VARIANT_SUFFIX)) VIEWS_CORNER=slow $(VIEWS_FROM)
+	$(call ORFS_RUN,flow/scripts/write_views.tcl,8_2_views_fast$(VARIANT_SUFFIX)) VIEWS_CORNER=fast $(VIEWS_FROM)
 	ls -l $(VIEWS_DIR)
 
 # geometry of the hand-off GDS against another build's (GDS_REFERENCE=path)
@@ -288,12 +362,12 @@ PYTHON_EXE ?= python3
 .PHONY: gds-compare
 gds-compare:
 	@test -n "$(GDS_REFERENCE)" || { echo "FAIL gds-compare: GDS_REFERENCE is not set"; exit 1; }
-	$(PYTHON_EXE) scripts/gds_compare.py $(GDS_REFERENCE) $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_compare.py $(GDS_REFERENCE) $(HANDOFF)/6_final.gds
 
 # the flow's worst endpoints against a sign-off run's, per mode and corner,
 # with the flow's parasitics; CORRELATION_ORDER=written reads the database's
 # written SDC before the SPEF, as the flow's reports did up to run r05
-CORRELATION_DB ?= $(ECO_RESULTS)/6_final.odb
+CORRELATION_DB ?= $(HANDOFF)/6_final.odb
 CORRELATION_SIGNOFF ?= $(CURDIR)/build/signoff/$(SIGNOFF_NAME)
 CORRELATION_ORDER ?= committed
 CORRELATION_WORK ?= $(CURDIR)/build/checks/correlation$(if $(GRADE),_$(GRADE))/$(CORRELATION_ORDER)
@@ -318,6 +392,6 @@ correlation:
 
 # picture of the routed hand-off design for the run records
 .PHONY: routed-image
-routed-image: eco
-	$(call ORFS_RUN,flow/scripts/routed_image.tcl,8_3_routed_image) \
-		IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_routed.png
+routed-image: $(VARIANT)
+	$(call ORFS_RUN,flow/scripts/routed_image.tcl,8_3_routed_image$(VARIANT_SUFFIX)) \
+		IMAGE_ODB=$(HANDOFF)/6_final.odb IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_routed$(VARIANT_SUFFIX).png
