@@ -137,15 +137,29 @@ signoff: $(VARIANT) views
 	$(if $(GRADE)$(filter eco1,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco1 signoff || status=1;) \
 	exit $$status
 
-ci: place cases-check
+# CI: the flow to placement and the function checks of 1.0, the grade and
+# the ECO side by side, each target's output held until it ends
+.PHONY: ci-flow ci-function ci-grade ci-eco1
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-flow ci-function ci-grade ci-eco1
+	scripts/reset_xcheck.sh
+
+ci-flow: place
+	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
+
+ci-function: cases-check
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run signoff/jubbah_itp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function
 	scripts/bench_period_check.sh build/ci/function/bench/obj/bench
-	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
+
+ci-grade:
 	$(MAKE) --no-print-directory GRADE=1000 synth
-	signoff run signoff/jubbah_itp_1000.toml -j 4 --only lock,design,bench --out build/ci/grade_1000
-	signoff run signoff/jubbah_itp_1000.toml -j 4 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
-	scripts/reset_xcheck.sh
+	signoff run signoff/jubbah_itp_1000.toml -j 2 --only lock,design,bench --out build/ci/grade_1000
+	signoff run signoff/jubbah_itp_1000.toml -j 2 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
+
+ci-eco1: cases-eco1-check
+	python3 -m unittest discover -s $(ECO1_SRC)/model -p 'test_*.py'
+	signoff run signoff/jubbah_itp_eco1.toml -j 2 --only lock,design,bench --out build/ci/eco1
 
 # Functional ECO 1 (version 1.3, CTRL.ALLOC_OFF) on the 1.0 database. The
 # RTL, model and generator of 1.0 stay as released; the patches in eco/ are
@@ -158,6 +172,9 @@ eco1-src:
 	mkdir -p $(ECO1_SRC).new/tests
 	cp -r rtl model $(ECO1_SRC).new/
 	cp tests/gen_cases.py $(ECO1_SRC).new/tests/
+	@# the 1.0 design description, whose RTL paths then name the patched copies,
+	@# for scripts that read the sources from a root (scripts/reset_xcheck.sh)
+	cp design.json $(ECO1_SRC).new/
 	for patch in $(ECO1_PATCHES); do \
 		patch --quiet --strip=1 --fuzz=0 --no-backup-if-mismatch --directory=$(ECO1_SRC).new < $$patch || exit 1; \
 	done
@@ -321,13 +338,13 @@ CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(dir $(CHECK_D
 .PHONY: checks checks-selftest
 checks checks-selftest: export FLOW_CONSTRAINTS_DIR = $(CURDIR)/$(CONSTRAINTS_DIR)
 checks-selftest: export VIEWS_DIR := $(VIEWS_DIR)
-checks:
+checks: $(if $(VARIANT_SUFFIX),eco1-src)
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
 	status=0; \
 	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
 	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECKS_WORK)/scan || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
-	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh || status=1; \
+	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh $(if $(VARIANT_SUFFIX),$(ECO1_SRC)) || status=1; \
 	python3 scripts/check_views.py $(VIEWS_DIR) $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.spef \
 		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) \
 		--work $(CHECKS_WORK)/views || status=1; \
@@ -389,6 +406,17 @@ correlation:
 	[ $$status -eq 0 ] || { echo "FAIL correlation: a timing session failed, see $(CORRELATION_WORK)"; exit 1; }
 	python3 scripts/timing_correlation.py $(CORRELATION_WORK) $(CORRELATION_SIGNOFF) \
 		--views $(CORRELATION_VIEWS) | tee $(CORRELATION_WORK)/correlation.txt
+
+# pictures of functional ECO 1 with its cells highlighted: the die, the APB
+# unit at the west edge and the core's copy of CTRL (areas in um)
+ECO1_IMAGES := die: apb:0,14,24,38 core:44,20,70,34
+.PHONY: eco1-images
+eco1-images: eco1
+	for view in $(ECO1_IMAGES); do \
+		name=$${view%%:*}; area=$${view#*:}; \
+		$(call ORFS_RUN,flow/scripts/eco1_image.tcl,8_4_eco1_image_$$name) IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb \
+			IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_eco1_$$name.png IMAGE_AREA="$${area//,/ }" || exit 1; \
+	done
 
 # picture of the routed hand-off design for the run records
 .PHONY: routed-image

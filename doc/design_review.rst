@@ -221,3 +221,78 @@ Review of the project's changes
      - Minor
      - Corrected to five to nine.
      - None needed
+
+Functional ECO 1 (allocation off)
+---------------------------------
+
+The plan of version 1.3 (ALLOC_OFF as a functional ECO on the 1.0 layout) was reviewed against the requirements and the released specification before any design work, which gave E1 to E4. The plan as fixed, with the specification's section Version 1.3: allocation off, was then reviewed once more in the same way, against the requirements and the changed plan only (E5 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A gate on ``kind_allocate`` lies in series on the worst setup path (``u_update.u0_target`` through ``prediction_right`` and the allocation choice to ``u_update.u1_write_*``, +26.6 ps at SS in run r06). An AND2 at SS with derate costs 31 to 46 ps, which an ECO that only adds cells cannot win back, and ``kind_allocate`` is no net of the optimized netlist.
+     - Serious
+     - ALLOC_OFF is ORed into the kind disables at the update unit's loads of ``core_ctrl[3:1]``, which are register outputs with the whole cycle. The prediction side keeps the original nets, and the base table's miss term gains one gate off the compare path.
+     - goal ``setup_slack_func_SS_ns`` of the ECO configuration (the worst SS path ends on ``u_update.u1_write_*``)
+   * - E2
+     - Bit 4 of the read data is a constant in 1.0 (``apb_prdata[4]`` tied low). With three new registers, CTRL = 0x11 reads back 0x01, so equivalence and the testbench fail, and the 1.0 allow lists name a pin that is no longer constant or unread.
+     - Serious
+     - A fourth register, ``apb_read_data[4]``, drives ``apb_prdata[4]``. The tie cell is removed as the one named exception to the placement keep, and ``apb_pwdata[4]`` and ``apb_prdata[4]`` leave the ECO configuration's allow lists.
+     - equiv and structure on the ECO database; CTRL read-back in ``apb`` and ``alloc_off``
+   * - E3
+     - The 1.0 ``apb`` trace writes CTRL = 0xFFFFFFF1 and expects 0x00000001, and training after it skips allocations that the 1.0 model made, so the 1.0 traces fail on 1.3. A configuration that keeps design.json would also compare the ECO netlist with the 1.0 RTL.
+     - Serious
+     - The ECO has its own design description (design_eco1.json) with the patched RTL and a full trace set from the patched generator. The 1.0 traces serve only 1.0.
+     - bench and rtl of the ECO configuration; the 1.0 bench unchanged
+   * - E4
+     - Nothing holds ALLOC_OFF across a mispredict, a flush, a core reset alone or an APB reset alone. A reload word that drops the bit (as 1.0's ``{2'b00, apb_ctrl}`` would) resumes allocation after a core reset while CTRL reads back 1, and every trace still passes.
+     - Serious
+     - The run ``alloc_off``: the bit set under traffic, mispredicts on empty and trained tables, a flush, a core reset alone and an APB reset alone with the bit set, each followed by training, then the bit cleared with a choice between two zero-useful candidates.
+     - ``alloc_off``, bit-exact against the patched model. No mutant of the draw falls on the new logic (run e01), so faults planted by hand in a copy of the patched RTL stand in (doc/verification.rst)
+   * - E5
+     - The run as planned steps the LFSR with the bit set and then passes resets, which reseed it, so the choice between two candidates after the bit is cleared cannot show whether the LFSR kept stepping. Either candidate also gets the same entry, which the ports do not tell apart.
+     - Serious
+     - The LFSR check comes after the last reset: with the bit set, misses step the LFSR until the choice differs from an unstepped one, and after the bit is cleared the next allocation chooses between two empty global tables. A later prediction of that branch shows which of the two took the entry.
+     - ``alloc_off``
+   * - E6
+     - Each register of the word loads on an enable, so a new register clocked from a free leaf would capture the held word before the synchronized request, and one on another gated branch would miss the load.
+     - Serious as reported
+     - None needed. The bit-3 registers of CTRL, the held word, the core's copy and the read data have no clock gate in 1.0 (enable groups under eight bits hold through a mux), and each new register copies its twin's hold mux and clock leaf. The resynthesized patch gates the held word and ``apb_reload_due`` (eight bits) with a 34th clock gate, which equiv proves equal to the layout's mux.
+     - equiv and crossings of the ECO configuration
+   * - E7
+     - If the base table's gate sat after the injection's choice of row write, an armed injection would be spent on a write that is never issued.
+     - Minor
+     - The gate sits on the base collision term, ahead of the row-write and injection logic, so an injection waits for the next row write actually issued (doc/interface.rst).
+     - ``alloc_off``
+   * - E8
+     - A CTRL write with bit 4 set that completes at the edge where the reload after a core reset is due, or that starts in the first ``pclk`` cycle after an APB reset, could lose bit 4 to the reload word while CTRL reads back 0x11.
+     - Minor
+     - The write has priority over a reload due at the same edge and carries bit 4 in its own word (doc/interface.rst, Wait states).
+     - ``alloc_off``
+   * - E9
+     - Without a candidate of nonzero useful count and a resolve in which two kinds hit, a mutant that leaves the decrement ungated or gates the chooser with the bit survives.
+     - Minor
+     - The run holds two useful counts at 3 while a third branch misses with the bit set, and trains the chooser with the bit set until a later prediction changes.
+     - ``alloc_off``
+   * - E10
+     - The 1.0 GHz grade is never timed on the 1.3 database.
+     - Minor
+     - None needed. The grade is its own configuration of the 1.0 RTL, which the ECO does not change, and 1.3 is built and signed off at 850 MHz only.
+     - sign-off of the grade, unchanged
+   * - E11
+     - Equivalence matches registers by name, so new registers named otherwise than by synthesis leave four unmatched registers on each side.
+     - Minor
+     - The ECO names the four registers as the synthesis script does (``u_apb.apb_ctrl[4]$_DFF_P_`` and so on).
+     - equiv of the ECO configuration
+   * - E12
+     - The SDC's exceptions are bound to the pins that exist when it is read, so in the ECO's own session the new held-word bit was timed into ``clk`` as a path of one clock (-209.5 ps of hold at ``u_apb.core_ctrl[4]/D`` in run e01).
+     - Minor
+     - The ECO reads the SDC again after the netlist change. Sign-off reads it on the final netlist and was not affected.
+     - run e01

@@ -829,6 +829,8 @@ Three runs built the grade, each judged by sign-off. Run g01 used 1.0's flow unc
 
 In the release run every class passes, the resolve tag holds the block's worst setup path, and the SLVT share is 0.64% (240 cells, the repairs' swaps and one clock buffer). Sign-off passed every check that does not need the testbench, which then ran only at 1.176 ns. Once the testbench ran at any period on traces of its own (tests/cases/1000ps/), the full sign-off run on the same database gave SIGNOFF PASS, with the testbench, gate-level runs, coverage, mutants, power, IR drop and both bench-rate goals measured at 1.000 ns (runs/t01-testbench-both-periods.rst). doc/integration.rst gives the grade's measured power and IR drop.
 
+At eight threads the grade's global-route step does not write the same 5_1_grt.odb twice from one clock-tree database, and every later database differs with it (run g03). The step's timing repair swaps cells to SLVT, and the access points added for the swapped cells are numbered in another order on each run. The access points themselves, the guides, the written SDC, the reports and the DEF and Verilog written from the database repeat exactly, as do the sign-off figures and the GDS geometry (runs/release-1.2.rst). Builds of the grade are therefore compared through those outputs and not through the .odb bytes. Version 1.0 repeats byte for byte through every stage.
+
 Scan
 ----
 
@@ -844,6 +846,64 @@ ECO
 ---
 
 After the GDS, flow/scripts/eco.tcl reads the routed database with its extracted parasitics at both corners, then the committed flow.sdc, then the parasitics again. Every port budget counts from the register nearest the mean clock arrival, which the SDC chooses as it is read, so reading it after the parasitics puts the ECO's port paths where sign-off puts them. Up to run r05 the ECO and the final report read the SDC written at the clock-tree stage, whose register had been chosen on placement parasitics, and their port hold differed from sign-off's by up to 9.6 ps at SS (runs/r05-timing-correlation.rst). The final report now times each corner in a session of its own, as sign-off does, and agrees with it to 0.0 ps on the worst ten endpoints of every corner in ``func``. If setup, hold, slew, capacitance or fanout misses remain, the ECO repairs them with the resizer (design rules first, then setup and hold to a margin of 2 ps and the distance of the budgets' register from the mean, 2.1 ps in all in run r06). The 2 ps cover the one difference left between its view and sign-off's: with both corners loaded, the SDC counts the port budgets from one register for both corners, whose early arrival differed from that of sign-off's register by 1.2 ps at SS in run r05 and 1.3 ps at FF in run r06. A database passes on unchanged only when its slack in the ECO's view is at least the margin. The resizer leaves estimated parasitics on nets that it tried and left unchanged, which hid a hold miss of 2.5 ps on ``res_kill`` in run r06, so the ECO then reads the parasitics again and puts one hold buffer in front of every endpoint still short of the margin, for up to four rounds. It legalizes the new and resized cells with every other cell locked, strips the wires of each net on a changed cell and routes those nets globally again. The detailed route then runs in a session of its own (flow/scripts/eco_route.tcl). On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did not touch; in run r05 it did so on the SE pin of an unchanged scan flop with no new cell within 2 um. The Makefile then runs the route again in a new session with that pin's net stripped of its wires too, up to six rounds, and the stage fails if the router leaves any violation. The ECO variant (RESULTS/eco) is the hand-off design. With no misses, the routed database is passed on unchanged.
+
+Version 1.3: allocation off
+---------------------------
+
+Version 1.3 adds ``CTRL.ALLOC_OFF`` (bit 4, doc/interface.rst) as a functional ECO on the hand-off database of 1.0. The bit stops every new entry, so the tables keep their contents while prediction and the training of existing entries go on. The 1.0 RTL, model, generator, testbench, traces, constraints and synthesis script stay as released, so that ``make`` rebuilds the 1.0 database byte for byte, and the 1.0 GHz grade is not changed.
+
+RTL
+~~~
+
+The change is eco/rtl.patch. ``make eco1-src`` applies the patches in eco/ (without fuzz) to copies of the RTL, the model and the generator in build/eco1/src, and ``make synth-eco1`` runs the 1.0 synthesis script on the patched RTL (build/synth_eco1). Every register of 1.0 keeps its name and bit position, and the bit takes four new registers.
+
+.. list-table:: Registers of ALLOC_OFF
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Loads
+   * - ``u_apb.apb_ctrl[4]``
+     - ``pclk``
+     - 0
+     - ``apb_pwdata[4]`` on a write of CTRL
+   * - ``u_apb.apb_word[6]``
+     - ``pclk``
+     - 0
+     - ``apb_pwdata[4]`` on a write of CTRL, ``apb_ctrl[4]`` on every other handshake and on a reload
+   * - ``u_apb.core_ctrl[4]``
+     - ``clk``
+     - 0
+     - ``apb_word[6]`` with the rest of the word
+   * - ``u_apb.apb_read_data[4]``
+     - ``pclk``
+     - 0
+     - ``apb_ctrl[4]`` on a read of CTRL
+
+The held word becomes {ALLOC_OFF, INJECT, FLUSH, CTRL[3:0]}, so its crossing and its exception in func.sdc (``u_apb.apb_word*``) cover the new bit unchanged. In the update unit, ALLOC_OFF is ORed into the three kind disables where allocation takes them (``kind_allocate``), and the base table's miss term gains ``~ctrl[4]``. The prediction side and ``prediction_right`` keep the kind disables of 1.0. The worst setup path of 1.0 runs from ``u_update.u0_target`` through ``prediction_right`` and the allocation choice into ``u_update.u1_write_*`` (+26.6 ps at SS in run r06), and the change adds no cell to it: the new gates sit on the register outputs of ``core_ctrl``, which have the whole cycle.
+
+Layout
+~~~~~~
+
+flow/scripts/eco1.tcl makes the same change on the 1.0 hand-off database (RESULTS/eco/6_final.odb), by query and by the patch's rule, and writes the variant eco1.
+
+1. Each new register is a twin of bit 3 of its word, of the same scan flop, placed beside it. It is clocked from the leaf of its own tree whose buffer is nearest, and takes the scan enable of its twin.
+2. The fan-in of each bit-3 register is walked back to registers and ports. Every cell that depends on bit 3 (the register's output or ``apb_pwdata[3]``) is copied with the bit-4 nets, and the rest of the cone is shared. Repair buffers in the cone are not copied, port buffers are. For CTRL, the held word, the core's copy and the read data this copies 11 cells, among them the input buffer of ``apb_pwdata[4]``.
+3. ``apb_prdata[4]`` leaves its tie cell, which is removed, and is driven by a copy of the output buffer of ``apb_prdata[3]``.
+4. Each new register follows its twin in the twin's scan chain, so no chain changes clock tree and no lockup latch is added. Chain 1 grows by three flops and chain 0 by one (1,232 against 1,227, within 0.5%), and scan_chains.txt is written again.
+5. The loads of ``core_ctrl[3:1]``, followed through buffers and inverters, are sorted by the registers that they reach. A load that reaches the update unit alone moves to a new gate: an AND2 of the inverted output with the inverted output of ``core_ctrl[4]``, or an OR2 of the true value with the true value of ``core_ctrl[4]`` where an inverter gave it. Loads that reach the tables' read enables stay. A load that reaches both stops the script. This gives five gates (two for ``core_ctrl[1]``).
+6. The net that joins the stored collision bits of all eight records (``read_base_collision``) has no use but the base table's miss term. An OR2 with ``core_ctrl[4]`` is put in front of its loads, which removes the miss write and leaves the base table's training on a hit as it was.
+7. Fill cells are removed and the new cells are legalized with every start cell locked and marked don't-touch. Repair (design rules, then setup and hold to 2 ps) may therefore only size and buffer the new cells. Every net whose pins changed loses its wires and is routed globally again, and the detailed route and the fill run in flow/scripts/eco_route.tcl, in rounds as for the 1.0 ECO. The flow's final report and GDS steps then extract and stream the variant.
+
+``make eco1`` runs the stage on the database of ``make eco``. ``make VARIANT=eco1 views`` writes the hand-off views of 1.3 into build/views_eco1, and ``make VARIANT=eco1 checks`` runs the project's checks on it.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+design_eco1.json names the patched RTL, the testbench of 1.0 and the traces of tests/cases/eco1/1176ps, which the patched generator writes (``make cases-eco1``; ``make cases-eco1-check`` writes them again and compares). They are the eleven runs of 1.0 written again, because the ``apb`` run writes CTRL bit 4, and the run ``alloc_off`` for the new bit. The 1.0 traces serve the 1.0 configuration only.
+
+The sign-off configuration is signoff/jubbah_itp_eco1.toml, which includes signoff/jubbah_itp_eco1.limits.toml (the limits of 1.0). Its synthesized netlist is build/synth_eco1, so equiv and rtl compare the ECO database with the patched RTL. Its ``[frozen]`` table starts from the 1.0 hand-off database and keeps ports, pin shapes, pin order, outline, placement and the clock tree, except for the four new registers, which are new sinks of the trees, and the removed tie cell. ``apb_pwdata[4]`` and ``apb_prdata[4]`` leave the allowed unread inputs and constant outputs. The ECO's own targets are goals: no cell moved, at most the tie cell removed, 21 to 35 cells added and at most 100 nets rerouted (the patch's 21 cells and 48 changed nets with room for repair and for neighbours that the router moves, set before the first layout run), and setup slack at SS of at least 0. The worst setup path at SS ends on ``u_update.u1_write_*``, so that goal also bounds the allocation write registers.
 
 Sign-off
 --------

@@ -237,3 +237,25 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,615
      - 6,426.5
      - release-1.2.rst
+   * - g03
+     - 1.0 GHz grade, global route of release 1.1's clock-tree database, twice
+     - global route
+     - +12.1 (flow, global route)
+     - 0.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - g03-grade-global-route-repeat.rst
+   * - e01
+     - version 1.3, functional ECO 1 on run r06's database
+     - ECO routed and extracted
+     - +28.2 (sign-off, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,305
+     - 6,389.1
+     - e01-eco1-first-layout.rst

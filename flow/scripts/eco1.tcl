@@ -317,9 +317,9 @@ foreach {template_name name} $registers {
 set renumbered {}
 set count [dict create]
 foreach line $chain_lines {
-  set chain [lindex $line 0]
+  lassign [split $line] chain position kind name clock
   dict incr count $chain
-  lappend renumbered [lreplace $line 1 1 [expr {[dict get $count $chain] - 1}]]
+  lappend renumbered [join [list $chain [expr {[dict get $count $chain] - 1}] $kind $name $clock]]
 }
 set chains_out [open $output/scan_chains.txt w]
 puts $chains_out [join $renumbered "\n"]
@@ -518,8 +518,14 @@ foreach inst $patched_cells {
   }
 }
 detailed_placement
+
+# The SDC is read again, because its exceptions were bound to the pins of
+# 1.0 (the held word's apb_word[6] would otherwise be timed into clk).
+read_sdc $::env(SDC_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO1_SPEF)
+}
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
 repair_design -verbose
 set margin 2.0
 repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
