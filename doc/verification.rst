@@ -224,6 +224,76 @@ The sign-off command runs every test of the testbench on the synthesized netlist
 
 The 1.0 GHz grade is built from the same RTL and runs the same testbench on its own traces (tests/cases/1000ps/). The full sign-off run of the grade's ECO database from release 1.1 with these traces passed the bench (11 of 11 runs), the gate-level runs (88 of 88), coverage (467 of 467 lines and 157 of 157 branches) and mutants (29 of 30 and 20 of 20, the same survivor as at 1.176 ns), and 1.0's run on r06 gave the same figures with the rewritten testbench (runs/t01-testbench-both-periods.rst).
 
+Version 1.3
+-----------
+
+Version 1.3 (``CTRL.ALLOC_OFF``) is verified by the same testbench on the patched RTL in build/eco1/src, as design_eco1.json names it. Its traces are in tests/cases/eco1/1176ps. They are written by tests/gen_cases.py with eco/gen_cases.patch, which steps the model with eco/model.patch (``make cases-eco1``, and ``make cases-eco1-check`` writes them again and compares). There are traces at 1,176 ps only, because 1.3 is built at 850 MHz alone. Eleven runs are those of 1.0 written again, and of these only ``apb`` differs from its 1.0 trace beyond the first line, because its write of CTRL = 0xFFFFFFF1 now sets ALLOC_OFF. The twelfth run is ``alloc_off``.
+
+While the core's copy has ALLOC_OFF set, the generator evaluates U1 of every training resolve a second time with the bit clear, before the edge that registers the write commands. A write that only the second evaluation makes is counted as withheld, by kind (a new entry on an empty or a used row, a base entry, a useful decay), and the goals of ``alloc_off`` count these per step of the run. Two steps place an APB access against a word that the APB side would send by itself. For these the APB agent holds its next access until a condition on the model is met, and a copy of the model stepped on without APB traffic gives the ``pclk`` edge at which that word would have started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Contents
+     - Review cases
+   * - ``alloc_off``
+     - ALLOC_OFF set under traffic on trained tables and read back as 0x11. New entries on empty and used rows and base entries are withheld, also on mispredicts, while providers and the chooser keep training. Two useful counts held at 3 while a third branch misses with the bit set, which decay only after the bit is cleared. A flush, a core reset alone and an APB reset alone with the bit set, each followed by training. The tables stay empty after the flush and after the core reset, whose reload carries the bit, and the APB reset clears it. The LFSR stepped by misses with the bit set, which the choice between two empty global tables after the bit is cleared must show. An error injection armed with the bit set, which a mispredicted miss must not use, and which then goes to the next row write issued (a base target replaced) and is read back as a parity error. Chooser training with the bit set that turns a later prediction from the path entry to the call entry. A CTRL write of 0x11 that completes at the ``pclk`` edge at which the reload after a core reset would start, and one whose setup phase starts in the first ``pclk`` cycle after an APB reset alone and holds off the unasked word. Both read back 0x11, and the core withholds the allocations that follow. 60 goals in all.
+     - E4, E5, E7, E8, E9
+
+The ECO configuration's function checks at e16340e (``signoff run signoff/jubbah_itp_eco1.toml`` with ``--only lock,design,bench`` and with ``--only coverage,mutants``) gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs passed in 1.3 s of simulation together. ``alloc_off`` runs 7,461 ``clk`` cycles (8.8 us) in 0.14 s.
+   * - coverage
+     - 467 of 467 lines and 157 of 157 branches, with the exclusion of 1.0
+   * - mutants, all modules
+     - 29 of 30 caught, 2 redrawn (one proved, one set aside). The survivor is that of 1.0 (``g_table[7].u_hash``, above).
+   * - mutants, control logic
+     - 20 of 20 caught, 1 redrawn (proved)
+
+No mutant of the draw falls on the logic of ALLOC_OFF, so the RTL of 1.0 and faults planted by hand in copies of the patched RTL stand in. Each was built with the bench's Verilator command from that run and run on the ``alloc_off`` trace, and each failed it. None of the copies is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Step that fails
+     - First mismatch
+   * - The RTL of 1.0, without the bit
+     - bit set under traffic
+     - ``1163.332 ns apb_prdata expected 11 actual 1``
+   * - Useful decay not gated by the bit
+     - useful counts
+     - ``2267.327 ns pred_hit expected 1 actual 0``
+   * - The reload word without the bit
+     - core reset
+     - ``3786.719 ns pred_hit expected 0 actual 1``
+   * - The injection chosen before the bit gates the base miss write
+     - error injection
+     - ``6085.799 ns pred_hit expected 0 actual 1``
+   * - The armed injection cleared by the withheld base miss write
+     - error injection
+     - ``6085.799 ns pred_hit expected 0 actual 1``
+   * - A reload due at the write's edge replacing the written bit
+     - reload race
+     - ``6878.423 ns pred_hit expected 0 actual 1``
+   * - The unasked word after an APB reset replacing the written bit
+     - APB reset and write
+     - ``7666.343 ns pred_hit expected 0 actual 1``
+   * - The chooser write gated by the bit
+     - bit set under traffic, and chooser training
+     - ``1809.863 ns pred_target expected 5494f2f5c00 actual 1307f9237cc0``, and in the chooser step ``6612.647 ns pred_target expected 1a24ee11bbbf actual b490f9d465``
+
+The goals of the last four steps were also seen to miss, with the generator exiting 1, on copies of the patched model that carry the injection, reload, unasked-word and chooser faults, on a generator that sets up the reload-race write one ``pclk`` cycle late, and on one that sets up the early write two cycles late. The gate-level runs and the other checks of the ECO configuration were not part of these runs.
+
 Bench change after the first routed database
 --------------------------------------------
 
