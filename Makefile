@@ -138,13 +138,15 @@ signoff: $(VARIANT) views
 	exit $$status
 
 # CI: the flow to placement and the function checks of 1.0, the grade and
-# the ECO side by side, each target's output held until it ends
+# the ECO side by side, each target's output held until it ends. The flow's
+# own steps must run one after the other, so the stages are made with -j1.
 .PHONY: ci-flow ci-function ci-grade ci-eco1
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-flow ci-function ci-grade ci-eco1
 	scripts/reset_xcheck.sh
 
-ci-flow: place
+ci-flow:
+	$(MAKE) --no-print-directory -j1 place
 	signoff run signoff/jubbah_itp.toml -j 4 --early $(RESULTS)/3_place.odb --out build/ci/early
 
 ci-function: cases-check
@@ -153,7 +155,7 @@ ci-function: cases-check
 	scripts/bench_period_check.sh build/ci/function/bench/obj/bench
 
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=1000 synth
+	$(MAKE) --no-print-directory -j1 GRADE=1000 synth
 	signoff run signoff/jubbah_itp_1000.toml -j 2 --only lock,design,bench --out build/ci/grade_1000
 	signoff run signoff/jubbah_itp_1000.toml -j 2 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
 
