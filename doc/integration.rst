@@ -591,3 +591,38 @@ Release 1.1 had estimated the grade's power from run r06's sign-off power at 850
      - 0.31% (2.2 mV)
 
 The grade uses 1.0's grid, and both rails stay under the 3% limit. The release 1.1 estimate scaled r06's drop with the total current and is within 0.2 mV of the measurement on each rail. The drop assumes ideal feed points over every M9 strap, as for 1.0, and rests on the macros' estimated power. Dynamic drop was not analysed. Area is that of 1.0: 17,253.4 um2 for one copy and 1.656 mm2 for 96.
+
+Version 1.3 (ALLOC_OFF)
+-----------------------
+
+Version 1.3 is the 850 MHz block of version 1.0 with one register field added by a functional ECO: ``CTRL.ALLOC_OFF`` (bit 4, read/write, reset 0), which stops every new table entry while prediction and the training of existing entries go on (doc/interface.rst, Registers). Software that never writes bit 4 sees the behaviour of 1.0, and CTRL still resets to 0x1. The ECO only added cells to the 1.0 database, so the ports, pin shapes, pin order, outline, supply grid and the place of every cell of 1.0 are unchanged, and the LEF abstract is byte-identical to that of 1.0. The figures below come from run e01 (runs/e01-eco1-first-layout.rst) unless a run is named.
+
+The views of 1.3 are written by ``make VARIANT=eco1 views`` into build/views_eco1, under the names of the 1.0 views, from the ECO database RESULTS/eco1/6_final.odb, and checked by scripts/check_views.py. Each release builds all three designs from one commit, and the chip takes the views of the design it places.
+
+.. list-table:: Views and the designs they belong to
+   :header-rows: 1
+
+   * - Folder
+     - Design
+     - Releases
+   * - build/views
+     - 850 MHz, version 1.0 (CTRL bits 3:0)
+     - 1.0 to 1.3
+   * - build/views_1000
+     - 1.0 GHz grade of the 1.0 RTL (CTRL bits 3:0)
+     - 1.1 to 1.3
+   * - build/views_eco1
+     - 850 MHz, version 1.3 (CTRL bits 4:0)
+     - 1.3
+
+Against the 1.0 models the timing models of 1.3 differ in these arcs:
+
+- ``apb_pwdata[4]`` has setup and hold arcs to ``apb_pclk``, and ``apb_prdata[4]`` has a clock-to-output arc (162.8 ps at SS, against 161.4 ps for ``apb_prdata[3]``). In 1.0 the first was unread and the second tied low, with no arcs.
+- The setup arcs of ``apb_paddr`` grew by up to 14.2 ps at SS and 7.6 ps at FF, because the address decode now also drives the cells of bit 4. They stay far inside the 4 ns budget.
+- Every other arc lies within 1.4 ps of 1.0 at SS and 0.2 ps at FF.
+
+The mean clock arrivals of 1.3 equal those of 1.0 to 0.5 ps at every corner, but another register is now nearest them, so sign-off counts the port budgets from ``u_history.hist_checkpoint[374]`` on ``clk`` and ``u_apb.apb_read_data[11]`` on ``pclk``. Port hold at FF is 1.5 to 2.0 ps lower than in 1.0 as a result (worst +4.9 ps on the fetch inputs), and every port slack stays positive.
+
+The new registers sit in the chains of their neighbours. Chain 0 holds 1,227 flops and chain 1 holds 1,230, with 51 ``pclk`` flops between its two lockup latches. The other chains and the scan ports are as in 1.0. scan_chains.txt beside the ECO database gives the order, and scripts/scan_shift.py shifted all eight chains of the ECO netlist without a wrong bit.
+
+Power, IR drop and area are those of 1.0 within the figures' rounding: 86.86 mW for one copy on the ``workload`` run at TT, and a static drop of 2.41% on ``VSS`` (an estimate, as for 1.0, because the macros are counted at the kit's typical-only model plus 2.5 mW). The block adds 21 cells to 1.0's 37,285 placed cells and removes one tie cell.

@@ -123,3 +123,8 @@ The scan shift check failed at first, because the script had written scan_chains
    FAIL scan shift: {u_history.restore_group[10].hist_restore_select[4]$_DFF_P_} of the chain list is not in .../checks_eco1/scan/netlist.v
 
 The script now writes each line from its fields. The file of run e01 was corrected by removing the braces (the written one is kept as scan_chains_e01_written.txt beside it), and the check then passed on all eight chains (chain 1 with 1,230 flops, 0 of 65 bits wrong at ``scan_out``). These checks ran by hand on the e01 database, with the commands of ``make VARIANT=eco1 checks``, which runs them in the release.
+
+Run e02
+-------
+
+Run e02 ran the stage again with the two fixes in the script (the SDC read again after the netlist change, and scan_chains.txt written from its fields), on the same 1.0 database. Hold repair now found nothing (``[INFO RSZ-0033] No hold violations found.``). 6_final.odb, eco_groute.odb, the DEF and the Verilog are byte-identical to run e01's, and scan_chains.txt equals e01's corrected file. The written SDC now lists ``u_apb.apb_word[6]`` in the held word's exceptions, and its ``pclk`` port budgets count from ``u_apb.u_reload_sync.sync_second`` in place of ``u_apb.apb_word[1]``, the register that the SDC, read on the new tree, finds nearest the mean arrival. Sign-off reads the committed func.sdc and chooses its own. The stage took 18 minutes. ``signoff run signoff/jubbah_itp_eco1.toml -v --record`` on this database wrote the configuration's row of runs/signoff.csv.

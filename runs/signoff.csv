@@ -33,3 +33,20 @@ jubbah_itp_1000,setup_slack_ns,0.027884
 jubbah_itp_1000,synth_cells,34226
 jubbah_itp_1000,timed_endpoints,42366
 jubbah_itp_1000,wire_length_um,298090
+jubbah_itp_eco1,bench_prediction_rate_pct,100
+jubbah_itp_eco1,bench_update_rate_pct,100
+jubbah_itp_eco1,bench_window_end_ns,3944.3
+jubbah_itp_eco1,bench_window_start_ns,1123.08
+jubbah_itp_eco1,cell_area_um2,6389.12
+jubbah_itp_eco1,core_area_um2,15685.7
+jubbah_itp_eco1,die_area_um2,17253.4
+jubbah_itp_eco1,excepted_endpoints,1482
+jubbah_itp_eco1,exceptions,21
+jubbah_itp_eco1,hold_slack_ns,0.002196
+jubbah_itp_eco1,max_delays_ns,1.176
+jubbah_itp_eco1,period_ns,1.176
+jubbah_itp_eco1,power_mw,86.8598
+jubbah_itp_eco1,setup_slack_ns,0.028153
+jubbah_itp_eco1,synth_cells,35398
+jubbah_itp_eco1,timed_endpoints,42384
+jubbah_itp_eco1,wire_length_um,294561
