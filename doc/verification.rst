@@ -242,7 +242,7 @@ While the core's copy has ALLOC_OFF set, the generator evaluates U1 of every tra
      - ALLOC_OFF set under traffic on trained tables and read back as 0x11. New entries on empty and used rows and base entries are withheld, also on mispredicts, while providers and the chooser keep training. Two useful counts held at 3 while a third branch misses with the bit set, which decay only after the bit is cleared. A flush, a core reset alone and an APB reset alone with the bit set, each followed by training. The tables stay empty after the flush and after the core reset, whose reload carries the bit, and the APB reset clears it. The LFSR stepped by misses with the bit set, which the choice between two empty global tables after the bit is cleared must show. An error injection armed with the bit set, which a mispredicted miss must not use, and which then goes to the next row write issued (a base target replaced) and is read back as a parity error. Chooser training with the bit set that turns a later prediction from the path entry to the call entry. A CTRL write of 0x11 that completes at the ``pclk`` edge at which the reload after a core reset would start, and one whose setup phase starts in the first ``pclk`` cycle after an APB reset alone and holds off the unasked word. Both read back 0x11, and the core withholds the allocations that follow. 60 goals in all.
      - E4, E5, E7, E8, E9
 
-The ECO configuration's function checks at e16340e (``signoff run signoff/jubbah_itp_eco1.toml`` with ``--only lock,design,bench`` and with ``--only coverage,mutants``) gave the figures below.
+The ECO configuration's function checks on the traces of commit a28a4d5 (``signoff run signoff/jubbah_itp_eco1.toml`` with ``--only lock,design,bench`` and with ``--only coverage,mutants``) gave the figures below, and the full sign-off of run e02 gave the same.
 
 .. list-table::
    :header-rows: 1
