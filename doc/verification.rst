@@ -169,7 +169,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release run of version 1.2 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst). At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release runs of versions 1.2 and 1.3 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's in 1.2, and in 1.3 to that of tag v1.2 built again beside it) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst and runs/release-1.3.rst). In release 1.3 it also ran on the grade's databases and caught 12 of 12. At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
 
 .. list-table::
    :header-rows: 1

@@ -259,3 +259,36 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,305
      - 6,389.1
      - e01-eco1-first-layout.rst
+   * - 1.3
+     - release, commit 958aa52 (tag v1.3), clean clone, empty build folder: version 1.0
+     - every stage, views, sign-off, project checks, ``signoff run --release`` and ``make checks-selftest``
+     - +26.6 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,285
+     - 6,386.4
+     - release-1.3.rst
+   * - 1.3 grade
+     - release, commit 958aa52 (tag v1.3), same clone: 1.0 GHz grade
+     - every stage, views, sign-off (SIGNOFF PASS), project checks, ``signoff run --release`` and ``make GRADE=1000 checks-selftest``
+     - +27.9 (sign-off, ECO, extracted)
+     - 0.0
+     - +2.1 (FF, sign-off, ECO, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,615
+     - 6,426.5
+     - release-1.3.rst
+   * - 1.3 ECO 1
+     - release, commit 958aa52 (tag v1.3), same clone: version 1.3, functional ECO 1 on the release's 1.0 database
+     - ECO routed and extracted, views, sign-off (SIGNOFF PASS), project checks and ``signoff run --release``
+     - +28.2 (sign-off, extracted)
+     - 0.0
+     - +2.2 (FF, sign-off, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,305
+     - 6,389.1
+     - release-1.3.rst
