@@ -149,3 +149,5 @@ Project checks on planted faults
 
 ``make GRADE=1000 checks-selftest`` then ran on the grade's databases and views, with the grade's constraints, and also caught every fault (11 passed, 0 failed, and the core-size fault) with exit 0 after 925 s. The target was not run on the ECO 1 database: its planted faults are those of 1.0's checks, which ``make VARIANT=eco1 checks`` runs unchanged.
 
+
+``.ci/run`` from a clean clone with an empty HOME passed at commit 1617e30, which adds this record, in 1,155 s: the three function configurations, the flow to placement with the early checks of 1.0 (synthesis 76 s, floorplan 241, placement 702), the grade's synthesis and early checks, ``make cases-check`` and ``make cases-eco1-check`` (every goal reached, both trace sets and the ECO's equal to the committed ones), the period check and the model's unit tests (11 and 14 tests). Each ``signoff run`` there is partial by design (``--only`` or ``--early``) and passed every check it ran.
