@@ -6,7 +6,23 @@ export FLOW_HOME
 # GRADE=1000 builds the 1.0 GHz grade in folders of its own; empty is the
 # 850 MHz design of version 1.0
 GRADE ?=
-ifeq ($(GRADE),)
+# LAYOUT=compact lays version 1.3's netlist out afresh in the smaller outline
+# of version 1.4, in folders of its own
+LAYOUT ?=
+ifneq ($(LAYOUT),)
+ifneq ($(GRADE),)
+$(error LAYOUT=$(LAYOUT) is a layout of the 850 MHz design, not of a grade)
+endif
+include flow/$(LAYOUT)/layout.mk
+FLOW_CONFIG := flow/$(LAYOUT)/config.mk
+CONSTRAINTS_DIR := flow/constraints
+GRADE_FILES := flow/$(LAYOUT)/layout.mk flow/$(LAYOUT)/config.mk
+GRADE_PLACE_FILES :=
+GRADE_CTS_FILES :=
+GRADE_ECO_FILES :=
+SIGNOFF_NAME := jubbah_itp_$(LAYOUT)
+FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(LAYOUT))
+else ifeq ($(GRADE),)
 FLOW_CONFIG := flow/config.mk
 CONSTRAINTS_DIR := flow/constraints
 GRADE_FILES :=
@@ -36,15 +52,18 @@ endif
 # the grade
 VARIANT ?= eco
 ifeq ($(VARIANT),eco1)
-ifneq ($(GRADE),)
+ifneq ($(GRADE)$(LAYOUT),)
 $(error VARIANT=eco1 is made on the 1.0 database only)
 endif
 SIGNOFF_NAME := jubbah_itp_eco1
 endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-VIEWS_DIR := $(CURDIR)/build/views$(if $(GRADE),_$(GRADE))$(if $(filter eco1,$(VARIANT)),_eco1)
-CHECKS_WORK := $(CURDIR)/build/checks$(if $(GRADE),_$(GRADE))$(if $(filter eco1,$(VARIANT)),_eco1)
+BUILD_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(LAYOUT),_$(LAYOUT))$(if $(filter eco1,$(VARIANT)),_eco1)
+VIEWS_DIR := $(CURDIR)/build/views$(BUILD_SUFFIX)
+CHECKS_WORK := $(CURDIR)/build/checks$(BUILD_SUFFIX)
 VARIANT_SUFFIX := $(if $(filter eco1,$(VARIANT)),_eco1)
+# ECO 1 and the compact layout carry the patched RTL of build/eco1/src
+PATCHED_RTL := $(if $(filter eco1,$(VARIANT))$(LAYOUT),1)
 
 include flow/synth.mk
 
@@ -96,6 +115,7 @@ endef
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place cts route gds eco signoff ci clean-flow grade-1000 signoff-1000
+.PHONY: compact signoff-compact
 all: eco
 
 # the 1.0 GHz grade
@@ -105,8 +125,20 @@ grade-1000:
 signoff-1000:
 	$(MAKE) --no-print-directory GRADE=1000 signoff
 
+# the compact derivative, version 1.4
+compact:
+	$(MAKE) --no-print-directory LAYOUT=compact eco
+
+signoff-compact:
+	$(MAKE) --no-print-directory LAYOUT=compact signoff
+
+# The compact layout takes ECO 1's synthesized netlist as it stands.
+ifneq ($(LAYOUT),)
+synth: synth-eco1
+else
 synth:
 	$(call stage,synth,$(SYNTH_RTL) flow/synth.tcl flow/synth.mk $(filter %/grade.mk,$(GRADE_FILES)))
+endif
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS))
@@ -134,15 +166,16 @@ signoff: $(VARIANT) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(if $(GRADE)$(filter eco1,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco1 signoff || status=1;) \
+	$(if $(GRADE)$(LAYOUT)$(filter eco1,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco1 signoff || status=1;) \
 	exit $$status
 
 # CI: the flow to placement and the function checks of 1.0, the grade and
 # the ECO side by side, each target's output held until it ends. The flow's
 # own steps must run one after the other, so the stages are made with -j1.
-.PHONY: ci-flow ci-function ci-grade ci-eco1
+.PHONY: ci-flow ci-function ci-grade ci-eco1 ci-compact
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-flow ci-function ci-grade ci-eco1
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-flow ci-function ci-grade ci-eco1 ci-compact
 	scripts/reset_xcheck.sh
 
 ci-flow:
@@ -159,6 +192,15 @@ ci-grade:
 	signoff run signoff/jubbah_itp_1000.toml -j 2 --only lock,design,bench --out build/ci/grade_1000
 	signoff run signoff/jubbah_itp_1000.toml -j 2 --early build/synth_1000/jubbah_itp.synth.v --out build/ci/grade_1000_early
 
+# The compact layout is taken through global placement and scan stitching
+# only, to stay within CI's time. Its bench is ECO 1's (same RTL, traces and
+# design description), which ci-eco1 runs.
+ci-compact:
+	$(MAKE) --no-print-directory -j1 LAYOUT=compact global-place
+	signoff run signoff/jubbah_itp_compact.toml -j 2 --only lock,design --out build/ci/compact
+	signoff run signoff/jubbah_itp_compact.toml -j 2 --early build/flow_compact/results/asap7/jubbah_itp/base/3_3_place_gp.odb \
+		--out build/ci/compact_early
+
 ci-eco1: cases-eco1-check
 	python3 -m unittest discover -s $(ECO1_SRC)/model -p 'test_*.py'
 	signoff run signoff/jubbah_itp_eco1.toml -j 2 --only lock,design,bench --out build/ci/eco1
@@ -169,23 +211,31 @@ ci-eco1: cases-eco1-check
 ECO1_SRC := build/eco1/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco1-src synth-eco1
+# The copies are written to a folder of their own and replace the current
+# ones only when they differ, so that builds running side by side can read
+# build/eco1/src while another one makes it.
 eco1-src:
-	rm -rf $(ECO1_SRC).new
-	mkdir -p $(ECO1_SRC).new/tests
-	cp -r rtl model $(ECO1_SRC).new/
-	cp tests/gen_cases.py $(ECO1_SRC).new/tests/
-	@# the 1.0 design description, whose RTL paths then name the patched copies,
-	@# for scripts that read the sources from a root (scripts/reset_xcheck.sh)
-	cp design.json $(ECO1_SRC).new/
+	mkdir -p $(dir $(ECO1_SRC))
+	new=$$(mktemp -d $(ECO1_SRC).XXXXXX) && \
+	mkdir -p $$new/tests && \
+	cp -r rtl model $$new/ && \
+	cp tests/gen_cases.py $$new/tests/ && \
+	cp design.json $$new/ && \
 	for patch in $(ECO1_PATCHES); do \
-		patch --quiet --strip=1 --fuzz=0 --no-backup-if-mismatch --directory=$(ECO1_SRC).new < $$patch || exit 1; \
-	done
-	rm -rf $(ECO1_SRC)
-	mv $(ECO1_SRC).new $(ECO1_SRC)
+		patch --quiet --strip=1 --fuzz=0 --no-backup-if-mismatch --directory=$$new < $$patch || exit 1; \
+	done && \
+	if diff -r -q $$new $(ECO1_SRC) >/dev/null 2>&1; then \
+		rm -rf $$new; \
+	else \
+		rm -rf $(ECO1_SRC) && mv $$new $(ECO1_SRC); \
+	fi
+	@# design.json is the 1.0 design description, whose RTL paths then name
+	@# the patched copies, for scripts that read the sources from a root
+	@# (scripts/reset_xcheck.sh)
 
 # the patched RTL through the 1.0 synthesis script
 synth-eco1: eco1-src
-	$(MAKE) --no-print-directory SYNTH_DIR=build/synth_eco1 SYNTH_DESIGN=design_eco1.json \
+	$(MAKE) --no-print-directory GRADE= LAYOUT= SYNTH_DIR=build/synth_eco1 SYNTH_DESIGN=design_eco1.json \
 		FLOW_WORK=$(CURDIR)/build/eco1 synth
 
 # The testbench's traces, one folder per core period (tests/cases/1176ps for
@@ -241,6 +291,14 @@ do-place:
 	$(call ORFS_RUN,scripts/check_floorplan.tcl,3_7_check_floorplan) CHECK_DESIGN=$(RESULTS)/3_place.def
 	$(call ORFS_RUN,flow/scripts/layout_image.py,3_8_layout_image) \
 		IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_placed.png
+
+# global placement with scan stitching, and the floorplan and scan checks on
+# it, without the rest of the place stage (for CI)
+.PHONY: global-place
+global-place: floorplan
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,3_7_check_floorplan_global) CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb
 
 do-cts:
 	$(ORFS) clean_cts
@@ -338,32 +396,60 @@ clean-flow:
 CHECK_DB ?= $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb $(HANDOFF)/6_final.odb))
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(dir $(CHECK_DB))6_final.spef))
 .PHONY: checks checks-selftest
+# the flow configuration's utilization target, for check_targets.tcl
+FLOW_SETTING = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 checks checks-selftest: export FLOW_CONSTRAINTS_DIR = $(CURDIR)/$(CONSTRAINTS_DIR)
+checks checks-selftest: export FLOORPLAN_UTILIZATION = $(call FLOW_SETTING,FLOORPLAN_UTILIZATION)
 checks-selftest: export VIEWS_DIR := $(VIEWS_DIR)
-checks: $(if $(VARIANT_SUFFIX),eco1-src)
+checks-selftest: export SELFTEST_WORK := $(CHECKS_WORK)/selftest
+checks-selftest: MACRO_CHANNEL_WIDTH = $(call FLOW_SETTING,MACRO_CHANNEL_WIDTH)
+checks: $(if $(PATCHED_RTL),eco1-src)
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
+	@test -n "$$FLOORPLAN_UTILIZATION" || { echo "FAIL checks: no FLOORPLAN_UTILIZATION in $(FLOW_CONFIG)"; exit 1; }
 	status=0; \
 	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
 	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECKS_WORK)/scan || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
-	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh $(if $(VARIANT_SUFFIX),$(ECO1_SRC)) || status=1; \
+	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh $(if $(PATCHED_RTL),$(ECO1_SRC)) || status=1; \
 	python3 scripts/check_views.py $(VIEWS_DIR) $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.spef \
 		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) \
 		--work $(CHECKS_WORK)/views || status=1; \
 	exit $$status
 
-checks-selftest:
+# The floorplan checks are run on the flow's own floorplan with one setting
+# planted off the configuration: a utilization target 10 points low, and a
+# channel width 2 um off its setting.
+SELFTEST_UTILIZATION = $(shell echo $$(( $(FLOORPLAN_UTILIZATION) - 10 )))
+checks-selftest: $(if $(PATCHED_RTL),eco1-src)
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks-selftest: no flow database in $(RESULTS)"; exit 1; }
-	scripts/checks_selftest.sh $(CHECK_DB)
-	@# the fixed outline against a utilization target of 50%, which the
-	@# netlist's 56% must break
-	@if $(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size_fault) FLOORPLAN_UTILIZATION=50 >/dev/null 2>&1; then \
-		echo "FAIL core_size at a 50% target: not caught"; exit 1; \
+	@test -n "$$FLOORPLAN_UTILIZATION" || { echo "FAIL checks-selftest: no FLOORPLAN_UTILIZATION in $(FLOW_CONFIG)"; exit 1; }
+	status=0; \
+	scripts/checks_selftest.sh $(CHECK_DB) $(if $(PATCHED_RTL),$(ECO1_SRC)) || status=1; \
+	if $(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size_fault) \
+			FLOORPLAN_UTILIZATION=$(SELFTEST_UTILIZATION) >/dev/null 2>&1; then \
+		echo "FAIL core_size at a $(SELFTEST_UTILIZATION)% target: not caught"; status=1; \
 	elif grep -q 'FLW-0201' $(LOGS)/2_0_core_size_fault.log; then \
-		echo "PASS core_size at a 50% target: caught ($$(grep -m1 FLW-0201 $(LOGS)/2_0_core_size_fault.log))"; \
+		echo "PASS core_size at a $(SELFTEST_UTILIZATION)% target: caught ($$(grep -m1 FLW-0201 $(LOGS)/2_0_core_size_fault.log))"; \
 	else \
-		echo "FAIL core_size at a 50% target: no FLW-0201 in $(LOGS)/2_0_core_size_fault.log"; exit 1; \
-	fi
+		echo "FAIL core_size at a $(SELFTEST_UTILIZATION)% target: no FLW-0201 in $(LOGS)/2_0_core_size_fault.log"; status=1; \
+	fi; \
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,2_5_check_floorplan_fault_utilization) \
+		CHECK_DESIGN=$(RESULTS)/2_floorplan.odb FLOORPLAN_UTILIZATION=$(SELFTEST_UTILIZATION) >/dev/null 2>&1; \
+	code=$$?; line=$$(grep -m1 '^FAIL utilization' $(LOGS)/2_5_check_floorplan_fault_utilization.log); \
+	if [ $$code -ne 0 ] && [ -n "$$line" ]; then \
+		echo "PASS check_floorplan at a $(SELFTEST_UTILIZATION)% target: caught ($$line)"; \
+	else \
+		echo "FAIL check_floorplan at a $(SELFTEST_UTILIZATION)% target: not caught, exit $$code"; status=1; \
+	fi; \
+	$(call ORFS_RUN,scripts/check_floorplan.tcl,2_5_check_floorplan_fault_channel) \
+		CHECK_DESIGN=$(RESULTS)/2_floorplan.odb MACRO_CHANNEL_WIDTH=$$(( $(MACRO_CHANNEL_WIDTH) + 2 )) >/dev/null 2>&1; \
+	code=$$?; line=$$(grep -m1 '^FAIL macro orientation' $(LOGS)/2_5_check_floorplan_fault_channel.log); \
+	if [ $$code -ne 0 ] && [ -n "$$line" ]; then \
+		echo "PASS check_floorplan with the channel 2 um off: caught ($$line)"; \
+	else \
+		echo "FAIL check_floorplan with the channel 2 um off: not caught, exit $$code"; status=1; \
+	fi; \
+	exit $$status
 
 # hand-off views of the final (ECO) database: GDS, LEF, Liberty at SS and FF,
 # routed netlist, SPEF, SDC
@@ -419,6 +505,13 @@ eco1-images: eco1
 		$(call ORFS_RUN,flow/scripts/eco1_image.tcl,8_4_eco1_image_$$name) IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb \
 			IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_eco1_$$name.png IMAGE_AREA="$${area//,/ }" || exit 1; \
 	done
+
+# cell density per region of the floorplan (north, south, channels, strips,
+# gaps) on the newest database unless CHECK_DB names one
+.PHONY: band-density
+band-density:
+	@test -n "$(CHECK_DB)" || { echo "FAIL band-density: no flow database in $(RESULTS)"; exit 1; }
+	$(call ORFS_RUN,flow/scripts/band_density.tcl,8_5_band_density) DENSITY_DESIGN=$(CHECK_DB)
 
 # picture of the routed hand-off design for the run records
 .PHONY: routed-image

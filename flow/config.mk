@@ -46,6 +46,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export TAP_DISTANCE = 30
+# macro band: pin-side channel of a pair, strip of a third table, least
+# gap between groups (um), and the band's shift north in 2.16 um pitches
+export MACRO_CHANNEL_WIDTH = 14
+export MACRO_STRIP_WIDTH = 10
+export MACRO_MIN_GAP = 5
+export MACRO_BAND_SHIFT = 0
 export MACRO_HALO_X = 2.0
 export MACRO_HALO_Y = 1.08
 export MACRO_ROWS_HALO_X = $(MACRO_HALO_X)

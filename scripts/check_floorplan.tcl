@@ -67,6 +67,25 @@ if {!$placed} {
   puts [format "note utilization            %.2f%% after placement, judged at the floorplan" $utilization]
 }
 
+# outline, against the configuration and its aspect
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+  [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set matches 1
+foreach found $outline wanted [list $die_x0 $die_y0 $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1] {
+  if {abs($found - $wanted) > 0.0005} {
+    set matches 0
+  }
+}
+set die_aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+set core_aspect [expr {[um [$core dx]] / [um [$core dy]]}]
+set aspect $::env(FLOORPLAN_ASPECT)
+result outline [expr {$matches && abs($die_aspect - $aspect) < 0.001 && abs($core_aspect - $aspect) < 0.001}] \
+  [format "die %.2f x %.2f um (%.1f um2), core %.2f x %.2f um, aspect %.3f and %.3f against %s" \
+    [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] \
+    [um [$core dx]] [um [$core dy]] $die_aspect $core_aspect $aspect]
+
 # keep-outs
 set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
@@ -136,8 +155,8 @@ result "pin sides" [expr {$count > 0 && [llength $wrong] == 0}] \
   "$count ports, misplaced: [llength $wrong] [lrange $wrong 0 9]"
 
 # macro orientation: pairs face each other, the left one mirrored
-set channel 14.0
-set strip 10.0
+set channel $::env(MACRO_CHANNEL_WIDTH)
+set strip $::env(MACRO_STRIP_WIDTH)
 set tagged [expr {[llength $macros] - 2}]
 set expected_pairs [expr {2 + ($tagged >= 5) + ($tagged >= 6)}]
 set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
@@ -174,6 +193,49 @@ set band_high [um [expr {[lindex $bottoms 0] + [[[lindex $macros 0] getMaster] g
 set offset [expr {($band_low + $band_high) / 2.0 - [um [expr {([$core yMin] + [$core yMax]) / 2}]]}]
 result "macro band" [expr {[llength $bottoms] == 1 && abs($offset) <= 2.16}] \
   [format "y %.2f to %.2f um, %.2f um from the core centre, %d row(s)" $band_low $band_high $offset [llength $bottoms]]
+
+# Every point of every macro lies within half an M7 pitch of a strap of
+# each supply, since the macros take their supply from M5 straps that M6
+# joins to M7.
+set reach_limit 10.8
+set worst_reach 0.0
+set worst_macro ""
+set strap_counts {}
+foreach net_name {VDD VSS} {
+  set centres {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+          lappend centres [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        }
+      }
+    }
+  }
+  set centres [lsort -real -unique $centres]
+  lappend strap_counts "[llength $centres] $net_name"
+  if {[llength $centres] == 0} {
+    set worst_reach 1e9
+    continue
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    for {set x [um [$box xMin]]} {$x <= [um [$box xMax]] + 0.001} {set x [expr {$x + 0.1}]} {
+      set nearest 1e9
+      foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - $centre))}]
+      }
+      if {$nearest > $worst_reach} {
+        set worst_reach $nearest
+        set worst_macro "[$inst getName] to $net_name"
+      }
+    }
+  }
+}
+result "M7 reach" [expr {[llength $macros] > 0 && $worst_reach <= $reach_limit + 0.005}] \
+  [format "straps on M7: %s; farthest macro point %.2f um (%s), limit %.1f um" \
+    [join $strap_counts {, }] $worst_reach $worst_macro $reach_limit]
 
 # routing layers
 set max_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]

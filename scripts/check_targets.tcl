@@ -128,8 +128,11 @@ puts "constraints: $sdc_file"
 puts ""
 puts [format "%-20s %-58s %-26s %s" target figure limit result]
 
-# utilization of the outline
-set utilization_target 56.0
+# utilization of the outline, against the flow configuration's target
+if {![info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  error "FLOORPLAN_UTILIZATION is not set"
+}
+set utilization_target $::env(FLOORPLAN_UTILIZATION)
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set used 0.0

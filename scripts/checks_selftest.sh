@@ -6,7 +6,7 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 database=${1:?usage: scripts/checks_selftest.sh DATABASE.odb [SOURCE_ROOT]}
 sources=${2:-$project}
 chains=$(dirname "$database")/scan_chains.txt
-work=$project/build/checks/selftest
+work=${SELFTEST_WORK:-$project/build/checks/selftest}
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -64,9 +64,9 @@ foreach number [lsort -integer [dict keys $tables]] {
 # Each group is a pair whose pin edges face across the channel, the left
 # macro mirrored. Tables beyond two sit on the outer side, each with its own
 # pin-side strip, and a lone table is laid out the same way.
-set channel 14.0
-set strip 10.0
-set min_gap 5.0
+set channel $::env(MACRO_CHANNEL_WIDTH)
+set strip $::env(MACRO_STRIP_WIDTH)
+set min_gap $::env(MACRO_MIN_GAP)
 set groups [list \
   [list west $global_tables] \
   [list west $path_tables] \
@@ -123,10 +123,11 @@ if {$gap < $min_gap} {
 }
 
 # Rows and M4 tracks (0.048 um) repeat every 2.16 um, so the band is
-# snapped to that pitch to keep the macro pins on track.
+# snapped to that pitch to keep the macro pins on track. MACRO_BAND_SHIFT
+# moves it north by whole pitches.
 set y_pitch 2.16
 set y [expr {$core_ly + ($core_uy - $core_ly - $macro_height) / 2.0}]
-set y [expr {round($y / $y_pitch) * $y_pitch}]
+set y [expr {(round($y / $y_pitch) + $::env(MACRO_BAND_SHIFT)) * $y_pitch}]
 set x $core_lx
 foreach row $layout {
   foreach item $row {
