@@ -296,3 +296,68 @@ The plan of version 1.3 (ALLOC_OFF as a functional ECO on the 1.0 layout) was re
      - Minor
      - The ECO reads the SDC again after the netlist change. Sign-off reads it on the final netlist and was not affected.
      - run e01
+
+Compact derivative (version 1.4)
+--------------------------------
+
+The plan of version 1.4 (version 1.3's function laid out afresh in a 2:1 outline of 15,117.1 um2) was reviewed against the requirements and the released specification before any design work, which gave D1 to D5. The plan as fixed, with the specification's section Version 1.4: compact derivative, was then reviewed once more against the requirements and the changed plan only (K1 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The floorplan check counts a macro pair only when its channel is 14 +/- 1 um and flags a mirrored macro that faces a neighbour across less than 9 um, and macro_place.tcl fixes 14 and 10 um. Passing the check then needs at least 153.6 um of fixed row, while FLW 104 allows at most 165.24 - 15 = 150.24 um, so no row that fits the compact core passes both, and 1.0's widths stop at FLW 104 with gaps of 1.88 um.
+     - Serious
+     - Channel width, strip width and least gap are flow variables (``MACRO_CHANNEL_WIDTH``, ``MACRO_STRIP_WIDTH``, ``MACRO_MIN_GAP``) read by both scripts, with 1.0's 14, 10 and 5 um as defaults. The compact layout sets 12 and 8 um.
+     - the floorplan check on the compact floorplan and on its placement in CI; 1.0 and the grade rebuilt byte for byte in the release; ``make LAYOUT=compact checks-selftest``, where the check fails with the channel 2 um off its setting
+   * - D2
+     - At 56% the cells and macros need a core of 15,680 um2, more than the whole compact die, and core_size.tcl stops above 59% while the checks hold 56 +/- 1. Replacing 56% by whatever the first floorplan measures would compare the design with itself, and nothing would bound the rows at about 72% after repair.
+     - Serious as reported
+     - 56% stays 1.0's target. The derivative's own target of 66% is fixed before its first floorplan in ``FLOORPLAN_UTILIZATION``, which core_size.tcl (stop above 69%), the floorplan check and check_targets.tcl all read.
+     - the floorplan check and core_size.tcl on the compact floorplan; ``make LAYOUT=compact checks-selftest``, where both fail on a target 10 points low
+   * - D3
+     - A grid rule of "no macro more than one M7 pitch from a pair" passes run r04's grid, whose east macro lay 11 to 20 um from its last pair and dropped 5.39% on VSS.
+     - Minor
+     - Every point of every macro lies within half a pitch (10.8 um) of an M7 strap of each supply, as in 1.0. The floorplan check measures it (M7 reach).
+     - the floorplan check (10.80 um on the compact floorplan, run k01); sign-off's ir check on the routed database
+   * - D4
+     - A die-area goal with only a maximum passes any smaller die and any die off 2:1 (174.96 x 86.40 um is 15,116.5 um2 at an aspect of 2.025).
+     - Minor
+     - The goal is the window 15,117.0 to 15,117.5 um2, as 1.0's is, and the floorplan check holds the die and the core to the configured outline and to the aspect.
+     - sign-off's goals check; the outline row of the floorplan check
+   * - D5
+     - The plan gave 23.4 um of rows on each side of the band, but the band snaps to y = 25.92 to 59.52 um, which leaves 22.68 um of rows south (16% less than 1.0's 27.00 um) and 24.03 um north. The south band holds the records and the update unit.
+     - Minor
+     - The band heights are derived from the snapped position, the density of each region is read on its own at the first placement (flow/scripts/band_density.tcl), and the band moves north by a pitch if the north band has the room.
+     - the first placement's record, runs/k01-compact-first-placement.rst, with the density per region
+   * - K1
+     - The derivative moves the starting utilization from 56% to 66%, and the floorplan check, core_size.tcl and check_targets.tcl all take their target from ``FLOORPLAN_UTILIZATION``. One edit of that variable therefore moves both the design and what passes (66 set on the 1.0 layout would accept 65.8% against 1.0's 56%).
+     - Serious as reported
+     - Not changed. The variable does not size the core, which ``CORE_AREA`` fixes and the locked die-area window holds, so it cannot move the design, only what the utilization rows report. The locked limits hold no utilization figure. Each layout sets the variable once, in flow/config.mk (56) and flow/compact/config.mk (66), the specification derives both, and the checks print the target that they used.
+     - sign-off's goals check (die area); the floorplan check and ``make checks``, which print the target; ``checks-selftest`` with a target 10 points low
+   * - K2
+     - Two figures of the specification were wrong: a gap of 1.0's frozen outline keeps 1.84 um of row, not 2.56 um (p03's larger core), and the north halo ends 0.12 um into a row, so the whole rows north of the band span 24.03 um (1.0: 25.65 um), not 24.18 um.
+     - Minor
+     - Corrected in Version 1.4: compact derivative.
+     - ``make band-density`` on the floorplans of 1.0 and k01
+   * - K3
+     - The plan's estimates (6,300 um2 of cells and taps, 9,370 um2 of rows, 68% and 72% row density, up to 1.5 points for ECO 1's netlist) differ from the first floorplan's figures (6,180 um2, 9,337.5 um2, 66%, 0.83 points).
+     - Minor
+     - The specification gives the measured figures of run k01.
+     - runs/k01-compact-first-placement.rst
+   * - K4
+     - Narrower halos on the macros' non-pin edges are a planned lever, but no variable sets them, and the keep-out check holds every edge to 2.0 and 1.08 um, so using the lever would fail CI on a correct floorplan.
+     - Minor
+     - The halos are flow variables already (``MACRO_HALO_X``, ``MACRO_HALO_Y``), which macro_place.tcl, pdn.tcl and the keep-out check read. A separate non-pin halo gets a variable of its own, read by the same scripts, if the lever is used.
+     - the floorplan check on each compact run
+   * - K5
+     - The derivative edits macro_place.tcl, check_floorplan.tcl, check_targets.tcl and the Makefile, which 1.0, version 1.3 and the grade also use, while the requirements keep a frozen design's scripts as they are so that make rebuilds its database.
+     - Minor
+     - Every new variable defaults to 1.0's value, so the edits leave 1.0 and the grade unchanged, and the rebuild is compared.
+     - 1.0's floorplan rebuilt byte-identical to release 1.3's after the edits (run k01); release 1.4's comparison of 1.0, ECO 1 and the grade with release 1.3

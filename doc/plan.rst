@@ -905,12 +905,134 @@ design_eco1.json names the patched RTL, the testbench of 1.0 and the traces of t
 
 The sign-off configuration is signoff/jubbah_itp_eco1.toml, which includes signoff/jubbah_itp_eco1.limits.toml (the limits of 1.0). Its synthesized netlist is build/synth_eco1, so equiv and rtl compare the ECO database with the patched RTL. Its ``[frozen]`` table starts from the 1.0 hand-off database and keeps ports, pin shapes, pin order, outline, placement and the clock tree, except for the four new registers, which are new sinks of the trees, and the removed tie cell. ``apb_pwdata[4]`` and ``apb_prdata[4]`` leave the allowed unread inputs and constant outputs. The ECO's own targets are goals: no cell moved, at most the tie cell removed, 21 to 35 cells added and at most 100 nets rerouted (the patch's 21 cells and 48 changed nets with room for repair and for neighbours that the router moves, set before the first layout run), and setup slack at SS of at least 0. The worst setup path at SS ends on ``u_update.u1_write_*``, so that goal also bounds the allocation write registers.
 
+Version 1.4: compact derivative
+-------------------------------
+
+Version 1.4 is the function of version 1.3 (the frozen RTL with eco/rtl.patch, design_eco1.json and its traces) laid out afresh from synthesis in a smaller outline, at 850 MHz and with every limit of 1.0 except the die area. The RTL, testbench, traces, model, generator, SDC files, synthesis script and the patches of ECO 1 are those of 1.3 and stay locked, so the derivative changes only the floorplan, the power grid, the flow settings and its own sign-off configuration. Versions 1.0, 1.3 and the 1.0 GHz grade are built as before and do not change.
+
+The derivative's netlist is ECO 1's (build/synth_eco1, 35,398 cells), and its flow settings lie in flow/compact/. ``make LAYOUT=compact <target>`` builds it in build/flow_compact, build/views_compact and build/checks_compact, and ``make signoff-compact`` runs its sign-off. Every figure that differs from 1.0 is one flow variable whose default in flow/config.mk is 1.0's value, so 1.0 and the grade rebuild unchanged.
+
+.. list-table:: Settings of the compact layout
+   :header-rows: 1
+
+   * - Variable
+     - 1.0 and the grade
+     - Version 1.4
+   * - ``CORE_AREA`` (um)
+     - 4.32 2.16 181.44 90.72
+     - 4.32 2.16 169.56 84.78
+   * - ``DIE_AREA`` (um)
+     - 0 0 185.76 92.88
+     - 0 0 173.88 86.94
+   * - ``FLOORPLAN_UTILIZATION`` (%)
+     - 56
+     - 66
+   * - ``MACRO_CHANNEL_WIDTH`` (um)
+     - 14
+     - 12
+   * - ``MACRO_STRIP_WIDTH`` (um)
+     - 10
+     - 8
+   * - ``MACRO_MIN_GAP`` (um)
+     - 5
+     - 5
+   * - ``MACRO_BAND_SHIFT`` (pitches of 2.16 um)
+     - 0
+     - 0
+
+Outline
+~~~~~~~
+
+Ninety-six copies set the cost of the block, and 1.0 leaves area unused: its core is 56% full at the floorplan and 59% after routing. The compact outline is fixed before the first floorplan as the largest 2:1 outline with 1.0's margins and whole row pairs whose die stays under 15,120 um2. At 153 row pairs the core is 82.62 um high and 165.24 um wide, and the die, with margins of 2.16 um north and south and 4.32 um east and west, is 173.88 x 86.94 um, 15,117.1 um2. One more row pair gives a die of 174.96 x 87.48 um, 15,305.5 um2. The compact die is 87.6% of 1.0's 17,253.4 um2, 2,136 um2 less per copy and 0.21 mm2 less on the chip. The limits hold the die area to 15,117.0 to 15,117.5 um2, and the floorplan check holds the die and the core to the configured outline and to an aspect of 2.
+
+.. list-table:: Outline of version 1.4 (first floorplan, run k01)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 35,398 cells, 5,369.8 um2
+   * - Area added by the scan twins
+     - 9,819 flops, 715.8 um2
+   * - Macros
+     - 10, 2,809.0 um2
+   * - Core area needed at 66%
+     - 13,476.6 um2
+   * - Core
+     - 165.24 x 82.62 um (153 row pairs), origin at (4.32, 2.16) um
+   * - Die
+     - 173.88 x 86.94 um, 15,117.1 um2
+   * - Utilization without taps
+     - 65.15%
+   * - Utilization at the floorplan
+     - 65.81%
+
+The starting utilization of 56% belongs to 1.0's outline, where it is met and stays. In the compact outline the derivative's own target is 66%, fixed before its first floorplan: 1.0's netlist with scan twins and macros (8,781 um2) fills 64.3% of the core, the taps add about 0.6 points, and ECO 1's netlist adds nearly one point more. The floorplan check holds the derivative to 66% within one point, and core_size.tcl stops its floorplan (FLW 201) above 69%, as they hold 1.0 to 56% and stop it above 59%. Both read ``FLOORPLAN_UTILIZATION``, and so does check_targets.tcl through ``make checks``. At 66% core_size.tcl also derives exactly the fixed outline.
+
+Macro band
+~~~~~~~~~~
+
+The ten macros keep 1.0's row across the middle of the core, with the same groups by history kind, the same pairs facing each other across their channels and the same mirroring, because that follows the data flow: fetch and the hashes north, resolve and update south, and each pair's compare in its channel. 1.0's channels of 14 um and strips of 10 um give the row a fixed width of 10 x 8.36 + 4 x 14 + 2 x 10 = 159.60 um, and 165.24 - 159.60 leaves 1.88 um for each of the three gaps, below the 5 um that macro_place.tcl requires (FLW 104). The compact row has channels of 12 um and strips of 8 um, a fixed width of 10 x 8.36 + 4 x 12 + 2 x 8 = 147.60 um and gaps of (165.24 - 147.60) / 3 = 5.88 um. Inside the 2.0 um halos a channel keeps 8 um of row (10 um in 1.0), a strip 4 um (6 um) and a gap 1.88 um (1.84 um in 1.0's frozen outline, whose gaps are 5.84 um).
+
+macro_place.tcl and the floorplan check read the channel width, the strip width and the least gap from the flow configuration. The check counts a pair only when its channel is within 1 um of the configured width, and flags a mirrored macro that faces a neighbour across less than the strip width less 1 um.
+
+The band is centred on the core and snapped to 2.16 um, the common pitch of the rows and the M4 tracks. The centred band would start at y = 26.67 um, and snapping puts it at 25.92 to 59.52 um, 0.75 um south of the core centre. With the halos of 1.08 um, and counting whole rows of 0.27 um only, that leaves 22.68 um of rows south of the band (84 rows, against 27.00 um in 1.0) and 24.03 um north of it (89 rows, against 25.65 um), because the north halo ends 0.12 um into a row that is then cut. ``MACRO_BAND_SHIFT`` moves the band north by whole pitches, which the floorplan check allows up to 2.16 um off the centre.
+
+Rows and density
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Row area by region (floorplans of 1.0 and of run k01, scripts by ``make band-density``)
+   :header-rows: 1
+
+   * - Region
+     - 1.0 (um2)
+     - Version 1.4 (um2)
+     - Change
+   * - North of the band
+     - 4,620.0
+     - 4,031.6
+     - -12.7%
+   * - Channels
+     - 1,330.6
+     - 1,063.1
+     - -20.1%
+   * - Strips
+     - 397.7
+     - 264.0
+     - -33.6%
+   * - Gaps
+     - 179.0
+     - 182.6
+     - +2.0%
+   * - South of the band
+     - 4,843.8
+     - 3,796.3
+     - -21.6%
+   * - Total
+     - 11,371.2
+     - 9,337.5
+     - -17.9%
+
+The cells and taps after the scan swap (about 6,180 um2) fill 66% of the compact rows at the floorplan, against 53% in 1.0, and repair and the clock tree add about four points more. The south band, which holds the resolve port registers, the records and the update unit, loses the most row, and the channel logic (address drivers, tag compare, parity and write registers of a pair) sits on a fifth less row than in 1.0. The density of the north band, the south band, the channels, the strips and the gaps is therefore read separately at the first placement (flow/scripts/band_density.tcl), with the layout picture, before anything is changed. The levers planned for a region that is too full are narrower halos on the macros' non-pin edges and moving the band north by one pitch.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+Pins keep their edges, layers and interface order. pin_place.tcl spreads them over spans taken from the die, so the spans follow the shorter edges by themselves: 159 north and 102 south pins on M5, 79 APB pins on M4 on the west edge and 18 scan pins on M4 on the east edge.
+
+The grid keeps 1.0's layers, widths, pitches and offsets (Power grid, above). The regular M7 pitch of 21.6 um from 5.4 um puts eight pairs on the compact core, and the two edge pairs stand 1.08 um inside the core's west and east edges, over the outermost macros. Every point of a macro must lie within half an M7 pitch (10.8 um) of an M7 strap of each supply, because a wider rule would pass the grid of run r04, whose east macro lay 11 to 20 um from its last pair and dropped 5.39%. The floorplan check measures it (M7 reach), and the compact floorplan's farthest macro point is 10.80 um from a VSS strap. Total power stays near 87 mW (72 mW of it in the macros, an estimate), so the static drop is measured on the routed database rather than assumed.
+
+Timing
+~~~~~~
+
+The clocks, port budgets, uncertainty and OCV are 1.0's, from the same func.sdc, shift.sdc and flow.sdc, and the targets are the same: setup at SS, hold at SS and FF, SLVT on at most 28% of the cells, eight chains within 5%, the S2 to S4 stages within 100 ps and register fanout of at most 24 after routing. Wires are about 6% shorter in each direction, while the denser rows and narrower channels work against that. The flow's stages, hooks, repair margins and clock tree settings are 1.0's.
+
 Sign-off
 --------
 
 The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of this specification from signoff/jubbah_itp.limits.toml, which the project does not change: the cell ceiling, the 3% drop, the routing layers, the macro power, the clocks, the port budgets and the goals. The configuration adds what follows the implementation: the synthesized netlist, the final database and the GDS, the two modes with their SDC files, the project's model of the macro (macros/fakeregfile_128x64.v), the scan logic inserted on the layout, every crossing with its reason, and the allowed unread inputs, constant outputs and lockup latches. Each check that does not pass yet stands in signoff/pending with its cause.
 
-``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. It then makes version 1.3 on that database and runs ``signoff run signoff/jubbah_itp_eco1.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. It also writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the testbench once on each period's ``workload`` trace at the other period, where it must stop (scripts/bench_period_check.sh). For version 1.3 it writes the ECO's traces again and compares them (``make cases-eco1-check``), runs the patched model's self-test and the ECO configuration's lock, design and bench checks. The flow and the function checks of the three configurations run side by side. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
+``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. It then makes version 1.3 on that database and runs ``signoff run signoff/jubbah_itp_eco1.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml, and ``make signoff-compact`` for version 1.4 with signoff/jubbah_itp_compact.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. It also writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the testbench once on each period's ``workload`` trace at the other period, where it must stop (scripts/bench_period_check.sh). For version 1.3 it writes the ECO's traces again and compares them (``make cases-eco1-check``), runs the patched model's self-test and the ECO configuration's lock, design and bench checks. It takes the compact layout through global placement and scan stitching with the floorplan and scan checks, and runs ``signoff run --early`` on that placed database and the lock and design checks of signoff/jubbah_itp_compact.toml. The compact layout's testbench is ECO 1's, with the same RTL, traces and design description, so CI runs it once for both. The flow and the function checks of the four configurations run side by side. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
 
 .. list-table:: The project's own checks
    :header-rows: 1
@@ -920,7 +1042,7 @@ The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of
      - Measures
    * - scripts/check_floorplan.tcl
      - ``make floorplan``, ``make place``
-     - utilization within one point of 56%, keep-outs, pin edges, macro orientation and band, routing and supply pin layers, chain count and balance
+     - utilization within one point of ``FLOORPLAN_UTILIZATION`` (56%, or 66% for the compact layout), outline and aspect, keep-outs, pin edges, macro orientation and band, M7 reach over the macros, routing and supply pin layers, chain count and balance
    * - scripts/check_place_reports.py
      - ``make place``
      - unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins
@@ -943,4 +1065,4 @@ The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of
      - ``make gds-compare``
      - the geometry of two GDS files, layer by layer (XOR), and what differs outside it
 
-``make checks`` reads the newest database of the flow, or the one that CHECK_DB names, and uses the extracted parasitics of the final database when they exist. Its figures on a placed database are estimates. With ``GRADE=1000`` it reads the grade's database, constraints and views. Two reports support closure without judging it: scripts/endpoint_classes.tcl counts setup misses by startpoint class, and scripts/port_slack.py gives sign-off's worst slack at the endpoints of each port group.
+``make checks`` reads the newest database of the flow, or the one that CHECK_DB names, and uses the extracted parasitics of the final database when they exist. Its figures on a placed database are estimates. With ``GRADE=1000`` it reads the grade's database, constraints and views, and with ``LAYOUT=compact`` the compact layout's. Two reports support closure without judging it: scripts/endpoint_classes.tcl counts setup misses by startpoint class, and scripts/port_slack.py gives sign-off's worst slack at the endpoints of each port group.
