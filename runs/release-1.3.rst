@@ -151,3 +151,124 @@ Project checks on planted faults
 
 
 ``.ci/run`` from a clean clone with an empty HOME passed at commit 1617e30, which adds this record, in 1,155 s: the three function configurations, the flow to placement with the early checks of 1.0 (synthesis 76 s, floorplan 241, placement 702), the grade's synthesis and early checks, ``make cases-check`` and ``make cases-eco1-check`` (every goal reached, both trace sets and the ECO's equal to the committed ones), the period check and the model's unit tests (11 and 14 tests). Each ``signoff run`` there is partial by design (``--only`` or ``--early``) and passed every check it ran.
+
+Status and figures at release 1.3
+---------------------------------
+
+The README gives each target with its figure and the tool that measured it. The notes and figures that stood beside them at this release are kept here, each with the run that made it.
+
+Sign-off of 1.0 and its limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 1.0 passes sign-off under the limits fixed at RTL freeze, the cell limit of 48,000 and the die-area goal among them, and the view check is among the project's checks that pass on it. The placed-cell target began as an estimate of about 48,000 and was corrected at freeze to the measured size. Run r06 places 37,285 cells at eight tagged tables, the largest count allowed, with nothing padded or cut. Run r06 was rebuilt from placement at commit fd22b3f, whose flow is that of release 1.0. Run r05 was the last full rebuild before it (runs/r05-signed-off.rst).
+
+Sources of the figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed figures of 1.0 come from ``signoff run signoff/jubbah_itp.toml -v --record`` on the ECO variant of run r06, whose main figures are recorded in runs/signoff.csv, and from ``make checks`` on the same database with extracted parasitics. The bench, coverage, gate-level and mutant figures of 1.0 come from the same sign-off run.
+
+The grade's figures come from the release run of version 1.2, ``signoff run signoff/jubbah_itp_1000.toml`` and ``make GRADE=1000 checks`` on the grade's ECO variant. Its testbench, gate-level, coverage, mutant, power and IR-drop checks and both bench-rate goals are measured at 1.000 ns on the traces of its own period (runs/t01-testbench-both-periods.rst).
+
+The figures of version 1.3 come from ``signoff run signoff/jubbah_itp_eco1.toml -v --record`` on the database of run e02 and from the project's checks on it.
+
+The port slacks were tabulated from sign-off's output by scripts/port_slack.py, those of version 1.3 from the sign-off output of run e01.
+
+Constraints and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+func.sdc and shift.sdc set 35 ps of setup and 10 ps of hold uncertainty on every clock, derates of 0.95 and 1.05 on cells and nets, and derates of 0.90 and 1.10 on ``fakeregfile_128x64``. Sign-off's sdc check found them in force at SS, TT and FF on run r06. The grade sets the same in flow/grade_1000/func.sdc and shift.sdc, version 1.3 uses the SDC files of 1.0, and sign-off found both in force.
+
+Sign-off counts the port budgets from the register nearest the mean clock arrival. Some ports share the budget of a port group in the README's targets. Their slacks are given below as setup at SS and hold at FF, from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - 1.0 (r06)
+     - Grade (release 1.2)
+     - 1.3 (e02)
+   * - ``res_ready``
+     - that of the resolve ports, out (640 ps, grade 545 ps)
+     - +186.7 / +74.6 ps
+     - +154.4 / +91.0 ps
+     - +185.4 / +76.1 ps
+   * - ``fetch_req_ready``, ``fetch_hist_ready``
+     - that of the prediction outputs (590 ps, grade 502 ps)
+     - +140.0 / +77.4 ps
+     - +109.6 / +66.8 ps
+     - +138.6 / +79.0 ps
+   * - APB outputs
+     - 4 ns
+     - +5,782.4 / +46.6 ps
+     - +5,778.4 / +46.4 ps
+     - +5,782.4 / +46.4 ps
+
+The hold at FF of version 1.3's input ports lies 1.5 to 2.0 ps below 1.0's. With the new sinks another register is nearest the mean clock arrival (``u_history.hist_checkpoint[374]`` in place of ``u_update.u0_target[23]`` on ``clk``, and ``u_apb.apb_read_data[11]`` in place of ``u_apb.apb_word[1]`` on ``pclk``).
+
+Other figures
+~~~~~~~~~~~~~
+
+At the floorplan the netlist of 1.0 fills 55.98% of the fixed core and 56.57% with the tap cells (runs r02 and r06). The grade has the same netlist and core, and version 1.3 keeps the 1.0 floorplan.
+
+The eight scan chains of 1.0 run in clock-tree order, and scripts/scan_shift.py shifted each of them correctly on the netlist after the ECO.
+
+The stage balance is measured by scripts/check_targets.tcl with extracted parasitics. For version 1.3 it is 75.4 ps (S2 568.2, S3 565.0, S4 492.7 ps).
+
+In the grade and in version 1.3, as in 1.0, none of the 5,718 registers drives more than 24 loads.
+
+On 1.0, sign-off's routing check found no net above M7 and no supply above M9, and no signal wire lies on M1, M8 or M9. The same check passed on the grade and on version 1.3.
+
+Version 1.3's own targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/jubbah_itp_eco1.toml sets these targets of its own on the change. Run e02 and this release met every one of them, with the figures of section "Version 1.3 (functional ECO 1)" above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Cells moved
+     - 0
+   * - Cells removed
+     - at most the tie cell of ``apb_prdata[4]``
+   * - Cells added
+     - 21 to 35 (the patch's 21 and room for repair)
+   * - Nets rerouted
+     - at most 100 (the patch's 48 and room for repair and neighbours)
+   * - Setup slack of ``u_update.u1_write_*`` at SS
+     - at least 0
+   * - Ports, pin shapes, pin order, outline, placement, clock tree
+     - unchanged but for the four new registers and the tie cell
+
+Build and test commands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` rebuilds every stage from a clean checkout to GDS and the hand-off views (``make views``), runs the sign-off command and then the project's checks (``make checks``). It then makes version 1.3 on the new 1.0 database (``make eco1``, which runs flow/scripts/eco1.tcl) and does the same for it (``make VARIANT=eco1 views``, its sign-off and ``make VARIANT=eco1 checks``). The target fails if any of these fails. ``make signoff-1000`` does the same for the grade in folders of its own (build/synth_1000, build/flow_1000, build/views_1000), and ``make GRADE=1000 <target>`` runs any target for it.
+
+``make ci`` runs the flow through placement (synthesis, floorplan, scan swap, global placement, scan stitching, detailed placement) with its checks, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply or a miss of the floorplan and scan targets. It writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutants checks, and ``signoff run --early`` on the placed database. The testbench is run on each period's traces at the other period, where it must stop (scripts/bench_period_check.sh). For the grade, CI runs the lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. For the ECO, it writes the traces again and compares them (``make cases-eco1-check``), and runs the patched model's self-test and the lock, design and bench checks of its configuration. The four-state reset run comes last. The flow and the function checks of 1.0, the grade and the ECO run side by side.
+
+The sign-off command checks what it can measure, and the project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - scripts/check_targets.tcl
+     - utilization, SLVT share, stage balance, register fanout, placed cells, clock skew and insertion delay
+   * - scripts/scan_shift.py
+     - a shift through every chain of the netlist
+   * - scripts/check_shift_capture.tcl
+     - the proof behind the hold exceptions of shift.sdc (every endpoint ignores its input while ``scan_en`` is 1)
+   * - scripts/reset_xcheck.sh
+     - no unknown control output after reset, in Icarus
+   * - scripts/check_floorplan.tcl
+     - floorplan and scan targets
+   * - flow/scripts/core_size.tcl
+     - the netlist against the fixed outline
+   * - scripts/check_views.py
+     - the LEF, the early and late Liberty models at SS and FF, and the SDC view against the database
+
+``make checks-selftest`` shows each of them failing on a planted fault. Two reports support closure without judging it. ``make correlation`` sets the flow's worst endpoints beside those of a sign-off run for each mode and corner (scripts/timing_correlation.tcl and .py), and scripts/hold_classes.tcl counts hold buffers by the class of endpoint they serve.
