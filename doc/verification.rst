@@ -169,7 +169,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release runs of versions 1.2 and 1.3 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's in 1.2, and in 1.3 to that of tag v1.2 built again beside it) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst and runs/release-1.3.rst). In release 1.3 it also ran on the grade's databases and caught 12 of 12. At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release runs of versions 1.2 and 1.3 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's in 1.2, and in 1.3 to that of tag v1.2 built again beside it) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst and runs/release-1.3.rst). In release 1.3 it also ran on the grade's databases and caught 12 of 12. Since version 1.4 the target also plants a low utilization target and a channel width off its setting into the floorplan check, on the flow's own floorplan, and reads the patched RTL for the reset faults of 1.3 and 1.4 (``VARIANT=eco1``, ``LAYOUT=compact``). Run on release 1.3's ECO 1 database with its views (``make VARIANT=eco1 checks-selftest CHECK_DB=... VIEWS_DIR=...``), it caught 14 of 14. The table gives the lines of the 1.0 runs, and for the three floorplan faults those of this run. At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +212,14 @@ Project checks on planted faults
      - one M2 shape of the hand-off GDS moved by 0.072 um (tests/cases/move_gds_shape.py)
      - caught: ``FAIL geometry: XOR not empty on 20/0``
    * - flow/scripts/core_size.tcl
-     - a utilization target of 50% against the fixed outline
-     - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 50% + 3``
+     - a utilization target 10 points below the layout's (46% for 1.0, the grade and 1.3, 56% for 1.4); 50% up to release 1.3
+     - caught: ``[ERROR FLW-0201] the netlist fills 55.98% of the fixed core, over 46% + 3``
+   * - scripts/check_floorplan.tcl
+     - the same low target, on the flow's own floorplan (2_floorplan.odb)
+     - caught: ``FAIL utilization 56.57% against 46% within 1 point``
+   * - scripts/check_floorplan.tcl
+     - ``MACRO_CHANNEL_WIDTH`` 2 um above the layout's setting, on the same floorplan
+     - caught: ``FAIL macro orientation 0 of 4 pairs facing across 16 um with the left one MY``
 
 The floorplan checks (scripts/check_floorplan.tcl, scripts/check_place_reports.py) were seen to fail on the faults of tests/cases/place_faults.tcl and flip_macro_def.py before run p04, and were not run again here.
 
@@ -293,6 +299,11 @@ No mutant of the draw falls on the logic of ALLOC_OFF, so the RTL of 1.0 and fau
      - ``1809.863 ns pred_target expected 5494f2f5c00 actual 1307f9237cc0``, and in the chooser step ``6612.647 ns pred_target expected 1a24ee11bbbf actual b490f9d465``
 
 The goals of the last four steps were also seen to miss, with the generator exiting 1, on copies of the patched model that carry the injection, reload, unasked-word and chooser faults, on a generator that sets up the reload-race write one ``pclk`` cycle late, and on one that sets up the early write two cycles late. The gate-level runs and the other checks of the ECO configuration were not part of these runs.
+
+Version 1.4
+-----------
+
+Version 1.4 is version 1.3's function laid out afresh, so its configuration (signoff/jubbah_itp_compact.toml) names design_eco1.json: the same patched RTL, testbench and traces. Sign-off runs the bench, the gate-level runs, coverage and mutants on the compact layout's own netlists. CI runs the testbench of design_eco1.json once, for the ECO 1 configuration, and for the compact layout only the lock and design checks of its configuration, because the bench, coverage and mutant checks would repeat the same runs on the same RTL.
 
 Bench change after the first routed database
 --------------------------------------------

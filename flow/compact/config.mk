@@ -15,3 +15,8 @@ export FLOORPLAN_UTILIZATION = 66
 # leaves gaps of 5.88 um between groups.
 export MACRO_CHANNEL_WIDTH = 12
 export MACRO_STRIP_WIDTH = 8
+
+# clock tree: 1.0's, then the stage balance of S2 to S4, held for one setup
+# repair to the slack of S3 less this spread (ps)
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_finish.tcl
+export STAGE_BALANCE_SPREAD_PS = 60
