@@ -76,3 +76,13 @@ Global routing found no overflow on any layer. Against release 1.3's 1.0 route t
 
 The congestion map (usage, not overflow) is heaviest just south of the band, below the second path pair, the base table and the chooser, and in a line along the north edge of the band. The channels run at about the usage of the rows around them. With no overflow anywhere, nothing calls for a change to the band, the halos or the routing settings, so the design goes on to detailed routing with the stage balance added (run k03).
 
+The copy went on into detailed routing while k03's tree was built, to see how the router converges on these rows before the real run. It ended with no violation after 37 minutes (1.0 in release 1.3: 72 minutes, with the grade's build beside it):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14913.    (iteration 0; 1.0: 13821)
+   [INFO DRT-0199]   Number of violations = 2475.     (iteration 1; 1.0: 2061)
+   [INFO DRT-0199]   Number of violations = 0.        (last iteration)
+   Elapsed time: 37:23.76[h:]min:sec. CPU time: user 15872.26 sys 257.74 (718%). Peak memory: 8162716KB.
+
+The copy was not taken further. Its tree lacks the stage balance, so its timing figures do not carry over to k03.
