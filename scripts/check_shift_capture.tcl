@@ -152,14 +152,88 @@ set held_word [get_pins u_apb.apb_word*/CLK]
 if {[llength $held_word] == 0} {
   error "no register of u_apb.apb_word in $database"
 }
-set paths [find_timing_paths -from $held_word -to [get_clocks tester] -path_delay max \
-  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-if {[llength $paths] == 0} {
-  fail "no path from u_apb.apb_word into the clk tree: the exception matches nothing"
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# so in shift mode a held word that synthesis put behind a gate launches
+# no timed path. The endpoints are therefore found by walking the netlist
+# forward from the held word through combinational cells, past none whose
+# pin shift.sdc's case analysis holds constant, to the inputs of registers,
+# clock gates and macros whose clock comes from the clk port.
+proc is_storage {cell} {
+  set master [get_property $cell ref_name]
+  return [expr {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || $master eq "fakeregfile_128x64"}]
 }
+
+proc net_loads {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc clock_port {cell} {
+  set pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
+  for {set depth 0} {$pin ne "" && $depth < 100} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      return ""
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port] > 0} {
+      return [get_full_name [lindex $port 0]]
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set master [get_property $driver_cell ref_name]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set pin [get_pins [get_full_name $driver_cell]/A]
+    } elseif {[string match ICG* $master]} {
+      set pin [get_pins [get_full_name $driver_cell]/CLK]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 set endpoints {}
-foreach path $paths {
-  lappend endpoints [get_property $path endpoint]
+set seen [dict create]
+set frontier {}
+foreach clock_pin $held_word {
+  lappend frontier {*}[get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"]
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach driver $frontier {
+    foreach load [net_loads $driver] {
+      set name [get_full_name $load]
+      if {[dict exists $seen $name] || [sta::pin_sim_logic_value $load] in {0 1}} {
+        continue
+      }
+      dict set seen $name 1
+      set cell [get_cells -of_objects $load]
+      if {[is_storage $cell]} {
+        if {![get_property $load is_clock] && [clock_port $cell] eq "clk"} {
+          lappend endpoints $load
+        }
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set paths $endpoints
+if {[llength $endpoints] == 0} {
+  fail "no path from u_apb.apb_word into the clk tree: the exception matches nothing"
 }
 # the first stage of the request synchronizer, the other shift exception
 set first_stages [get_pins u_apb.u_request_sync.sync_first*/D]
