@@ -33,6 +33,23 @@ jubbah_itp_1000,setup_slack_ns,0.027884
 jubbah_itp_1000,synth_cells,34226
 jubbah_itp_1000,timed_endpoints,42366
 jubbah_itp_1000,wire_length_um,298090
+jubbah_itp_compact,bench_prediction_rate_pct,100
+jubbah_itp_compact,bench_update_rate_pct,100
+jubbah_itp_compact,bench_window_end_ns,3944.3
+jubbah_itp_compact,bench_window_start_ns,1123.08
+jubbah_itp_compact,cell_area_um2,6475.15
+jubbah_itp_compact,core_area_um2,13652.1
+jubbah_itp_compact,die_area_um2,15117.1
+jubbah_itp_compact,excepted_endpoints,1482
+jubbah_itp_compact,exceptions,21
+jubbah_itp_compact,hold_slack_ns,0.000542
+jubbah_itp_compact,max_delays_ns,1.176
+jubbah_itp_compact,period_ns,1.176
+jubbah_itp_compact,power_mw,86.8707
+jubbah_itp_compact,setup_slack_ns,0.029359
+jubbah_itp_compact,synth_cells,35398
+jubbah_itp_compact,timed_endpoints,42385
+jubbah_itp_compact,wire_length_um,288537
 jubbah_itp_eco1,bench_prediction_rate_pct,100
 jubbah_itp_eco1,bench_update_rate_pct,100
 jubbah_itp_eco1,bench_window_end_ns,3944.3
