@@ -361,3 +361,8 @@ The plan of version 1.4 (version 1.3's function laid out afresh in a 2:1 outline
      - Minor
      - Every new variable defaults to 1.0's value, so the edits leave 1.0 and the grade unchanged, and the rebuild is compared.
      - 1.0's floorplan rebuilt byte-identical to release 1.3's after the edits (run k01); release 1.4's comparison of 1.0, ECO 1 and the grade with release 1.3
+   * - K6
+     - The proof behind shift.sdc's hold exceptions took its endpoints from OpenSTA's paths out of ``u_apb.apb_word``. In the netlist synthesized from the patched RTL the held word sits behind a clock gate, whose SE is 1 in shift mode, and OpenSTA then passes no clock edge to it, so the check found no path and failed on the compact layout, although sign-off's exceptions check found the exceptions in force.
+     - Serious
+     - scripts/check_shift_capture.tcl walks the netlist forward from the held word to every register, clock gate and macro input clocked from ``clk``, past cells that the case analysis holds constant. On 1.0's database it finds 360 endpoints where the paths gave 352, and proves all of them.
+     - ``make LAYOUT=compact checks`` (run k03); the check on 1.0's, the grade's and ECO 1's release 1.3 databases; ``checks-selftest`` with ``scan_en`` at 0

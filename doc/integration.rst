@@ -626,3 +626,120 @@ The mean clock arrivals of 1.3 equal those of 1.0 to 0.5 ps at every corner, but
 The new registers sit in the chains of their neighbours. Chain 0 holds 1,227 flops and chain 1 holds 1,230, with 51 ``pclk`` flops between its two lockup latches. The other chains and the scan ports are as in 1.0. scan_chains.txt beside the ECO database gives the order, and scripts/scan_shift.py shifted all eight chains of the ECO netlist without a wrong bit.
 
 Power, IR drop and area are those of 1.0 within the figures' rounding: 86.86 mW for one copy on the ``workload`` run at TT, and a static drop of 2.41% on ``VSS`` (an estimate, as for 1.0, because the macros are counted at the kit's typical-only model plus 2.5 mW). The block adds 21 cells to 1.0's 37,285 placed cells and removes one tie cell.
+
+Version 1.4 (compact)
+---------------------
+
+Version 1.4 has the function, ports and registers of version 1.3 (``CTRL.ALLOC_OFF`` included) and is laid out afresh in a smaller outline. The die is 173.88 x 86.94 um (15,117.1 um2, 87.6% of 1.0's) with its long edges north and south, and the core is 165.24 x 82.62 um from (4.32, 2.16) to (169.56, 84.78) um. The block holds the same ten macros, 35,398 standard cells at synthesis and 38,065 placed after the ECO. The chip must plan a slot of its own for it, because nothing of 1.0's abstract carries over: the outline, every pin position, the supply straps and every timing arc differ. The figures below come from run k03 (runs/k03-compact-routed.rst), which gave SIGNOFF PASS in every check but the record of its figures, which the same run then wrote.
+
+``make LAYOUT=compact views`` writes the views into build/views_compact, under the names of the 1.0 views, from the ECO database build/flow_compact/results/asap7/jubbah_itp/eco/6_final.odb, and scripts/check_views.py checks them as for 1.0 (all items passed on k03's views). In the four Liberty models the area of the cell is 15,117.1 um2.
+
+.. list-table:: Views and the designs they belong to
+   :header-rows: 1
+
+   * - Folder
+     - Design
+     - Outline
+   * - build/views
+     - 850 MHz, version 1.0 (CTRL bits 3:0)
+     - 185.76 x 92.88 um
+   * - build/views_1000
+     - 1.0 GHz grade of the 1.0 RTL (CTRL bits 3:0)
+     - 185.76 x 92.88 um
+   * - build/views_eco1
+     - 850 MHz, version 1.3 (CTRL bits 4:0)
+     - 185.76 x 92.88 um
+   * - build/views_compact
+     - 850 MHz, version 1.4 (CTRL bits 4:0)
+     - 173.88 x 86.94 um
+
+The pins keep 1.0's edges, layers, widths and order, spread by the same script over the shorter edges. The spans are the pin centres in k03's LEF abstract.
+
+.. list-table:: Pins of version 1.4 (run k03)
+   :header-rows: 1
+
+   * - Interface
+     - Edge and span
+     - Layer
+     - Count
+   * - ``fetch_hist_*``, ``fetch_req_*``, ``fetch_stall``
+     - north, x = 4.38 to 85.55 um
+     - M5
+     - 106
+   * - ``clk``, ``rst_n``
+     - north, x = 86.46 and 87.42 um
+     - M5
+     - 2
+   * - ``pred_*``
+     - north, x = 88.76 to 169.07 um
+     - M5
+     - 51
+   * - ``res_*``
+     - south, x = 4.81 to 169.07 um
+     - M5
+     - 102
+   * - ``apb_*``
+     - west, y = 4.48 to 82.43 um
+     - M4
+     - 79
+   * - ``scan_*``
+     - east, y = 6.20 to 80.75 um
+     - M4
+     - 18
+
+The supply pins are again the M9 straps of the grid, 1.6 um wide, running from y = 2.151 to 84.789 um. The 15 ``VDD`` straps span x = 9.42 to 11.02 um up to 160.62 to 162.22 um, and the 16 ``VSS`` straps x = 6.22 to 7.82 um up to 168.22 to 169.82 um, one of each in every 10.8 um.
+
+The port budgets are those of 1.0, from the same SDC files. Sign-off's worst slacks at each port group (scripts/port_slack.py on k03's sign-off output):
+
+.. list-table:: Port slacks of version 1.4 (ps, run k03)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - fetch inputs
+     - +79.6
+     - +9.2
+     - +373.3
+     - +4.5
+   * - ``fetch_stall``
+     - +91.4
+     - +84.8
+     - +340.2
+     - +21.4
+   * - resolve inputs
+     - +41.3
+     - +16.5
+     - +260.3
+     - +7.0
+   * - ``pred_*``
+     - +323.0
+     - +81.5
+     - +442.8
+     - +34.7
+   * - ``fetch_req_ready``, ``fetch_hist_ready``
+     - +192.9
+     - +115.0
+     - +366.4
+     - +50.5
+   * - ``res_ready``
+     - +148.7
+     - +165.2
+     - +320.4
+     - +81.9
+   * - APB inputs
+     - +5,432.5
+     - +20.1
+     - +5,688.5
+     - +3.8
+   * - APB outputs
+     - +5,779.5
+     - +95.9
+     - +5,867.4
+     - +46.5
+
+The ``clk`` tree reaches its 9,771 registers 283 to 358 ps after the port at SS and 162 to 211 ps at FF, and the ``pclk`` tree its 54 registers after 131 to 147 ps and 76 to 79 ps (scripts/check_targets.tcl with extracted parasitics). The chains hold 1,227 to 1,228 flops each in the order of scan_chains.txt beside the ECO database, and scripts/scan_shift.py shifted all eight without a wrong bit.
+
+One copy draws 86.87 mW on the ``workload`` run at TT, 72.08 mW of it in the macros, and the static drop is 1.95% on ``VDD`` and 2.32% on ``VSS``, both worst at the base table's macro. Both are estimates, as for 1.0, because the macros are counted at the kit's typical-only model plus 2.5 mW each. The worst setup slack is +29.4 ps at SS. The worst hold slack is +0.5 ps at SS, from ``scan_in[3]`` into the first flop of chain 3, and +2.3 ps at FF.

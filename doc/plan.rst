@@ -587,7 +587,7 @@ Every crossing and raw reset is bounded by ``set_max_delay -ignore_clock_latency
      - next scan flop
      - scan data only, nothing in ``func``
 
-In ``shift`` the tester holds ``rst_n`` and ``apb_presetn`` released, which shift.sdc states by case analysis, so the reset pins, joined straight to the ports by the bypass, have no recovery or removal check there. The paths from the ``pclk`` tree into the ``clk`` tree, the handshake request into its first synchronizer stage and the held word into the ``clk`` registers, keep the bound of ``func`` and have no hold check in ``shift``. Every endpoint of them is the functional input of a scan flop or the enable of a clock gate, and ``scan_en`` = 1 makes each of those cells ignore that input: the flop takes its scan input and the gate is open. scripts/check_shift_capture.tcl proves it on the netlist, endpoint by endpoint, from the logic value of each cell's scan enable under shift.sdc and from the cell's Liberty function evaluated for every input value. With one tester clock these paths would otherwise miss hold by up to 230 ps across the 280 ps between the trees (run r04).
+In ``shift`` the tester holds ``rst_n`` and ``apb_presetn`` released, which shift.sdc states by case analysis, so the reset pins, joined straight to the ports by the bypass, have no recovery or removal check there. The paths from the ``pclk`` tree into the ``clk`` tree, the handshake request into its first synchronizer stage and the held word into the ``clk`` registers, keep the bound of ``func`` and have no hold check in ``shift``. Every endpoint of them is the functional input of a scan flop or the enable of a clock gate, and ``scan_en`` = 1 makes each of those cells ignore that input: the flop takes its scan input and the gate is open. scripts/check_shift_capture.tcl proves it on the netlist, endpoint by endpoint, from the logic value of each cell's scan enable under shift.sdc and from the cell's Liberty function evaluated for every input value. It finds the endpoints by walking the netlist forward from the held word through combinational cells whose pins the case analysis leaves free, up to the inputs of the registers, clock gates and macros clocked from ``clk``. Up to version 1.3 it took them from OpenSTA's timing paths, but OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and the netlist of version 1.4, synthesized from the patched RTL, puts the held word behind such a gate, so no path was found there (run k03). The walk also finds endpoints that the paths left out, 360 against 352 on version 1.0's database. With one tester clock these paths would otherwise miss hold by up to 230 ps across the 280 ps between the trees (run r04).
 
 Clock tree
 ~~~~~~~~~~

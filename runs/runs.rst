@@ -292,3 +292,36 @@ One row for each run that decided something. Each slack figure names the tool th
      - 37,305
      - 6,389.1
      - release-1.3.rst
+   * - k01
+     - compact layout (version 1.4), ECO 1's netlist in the 173.88 x 86.94 um outline, commit 3dc2d63
+     - global and detailed placement
+     - +3.1 (flow)
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     - 35,269 placed, 3,183 taps aside
+     - 6,085.4
+     - k01-compact-first-placement.rst
+   * - k02
+     - k01's placement, 1.0's tree settings (copy of k01's build)
+     - clock tree, global route, detailed route (not taken further)
+     - +11.2 (flow, global routes)
+     - 0.0
+     - +5.0 (FF, flow, global routes)
+     - 0
+     - 0 router violations
+     - not read
+     - not read
+     - k02-compact-global-route.rst
+   * - k03
+     - compact layout, k01's placement with the stage balance after the tree, commit b8b0f49
+     - every stage, views, sign-off (SIGNOFF PASS with its figures recorded), project checks
+     - +29.4 (sign-off, ECO, extracted)
+     - 0.0
+     - +0.5 (SS) and +2.3 (FF), sign-off, ECO, extracted
+     - 0
+     - 0 router violations; drc check passes
+     - 38,065
+     - 6,475.2
+     - k03-compact-routed.rst
