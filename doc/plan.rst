@@ -1027,6 +1027,33 @@ Timing
 
 The clocks, port budgets, uncertainty and OCV are 1.0's, from the same func.sdc, shift.sdc and flow.sdc, and the targets are the same: setup at SS, hold at SS and FF, SLVT on at most 28% of the cells, eight chains within 5%, the S2 to S4 stages within 100 ps and register fanout of at most 24 after routing. Wires are about 6% shorter in each direction, while the denser rows and narrower channels work against that. The flow's stages, hooks, repair margins and clock tree settings are 1.0's.
 
+Closure
+~~~~~~~
+
+The first placement (run k01) met setup with placement parasitics, and the density of the regions chose no lever: the channels were the fullest region (71.6%), the south band lay between the north band and the channels, and global routing found no overflow (run k02), so the band, the halos and the routing settings stayed as planned. The one change the layout needed was the stage balance. On the denser rows S2 and S4 left the tree 123 and 152 ps below S3, because their paths have so much slack that no repair looked at them. flow/compact/stage_balance.tcl therefore runs after 1.0's tree steps, holds the two stages by maximum delays to the slack of S3 less ``STAGE_BALANCE_SPREAD_PS`` (60 ps) for one setup repair, removes the maximum delays, and repairs hold only where it misses. Run k03 then routed clean and signed off.
+
+.. list-table:: Version 1.4 in run k03 (sign-off and the project's checks)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup at SS
+     - +29.4 ps
+   * - hold at SS and FF
+     - +0.5 ps (``scan_in[3]`` into chain 3) and +2.3 ps
+   * - stage balance S2, S3, S4
+     - 582.2, 609.0, 579.6 ps, a spread of 29.4 ps
+   * - placed cells, utilization after the ECO
+     - 38,065, 68.68% of the core
+   * - SLVT share
+     - 0.63%
+   * - static drop, VDD and VSS
+     - 1.95% and 2.32% (estimates)
+   * - power on the workload at TT
+     - 86.87 mW (an estimate)
+   * - register fanout
+     - at most 16 loads
+
 Sign-off
 --------
 
