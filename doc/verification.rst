@@ -169,7 +169,7 @@ The confidence select of the 160-bit global table (``g_row[1]``, the ``trained``
 Project checks on planted faults
 --------------------------------
 
-``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release runs of versions 1.2 and 1.3 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's in 1.2, and in 1.3 to that of tag v1.2 built again beside it) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst and runs/release-1.3.rst). In release 1.3 it also ran on the grade's databases and caught 12 of 12. Since version 1.4 the target also plants a low utilization target and a channel width off its setting into the floorplan check, on the flow's own floorplan, and reads the patched RTL for the reset faults of 1.3 and 1.4 (``VARIANT=eco1``, ``LAYOUT=compact``). Run on release 1.3's ECO 1 database with its views (``make VARIANT=eco1 checks-selftest CHECK_DB=... VIEWS_DIR=...``), it caught 14 of 14. The table gives the lines of the 1.0 runs, and for the three floorplan faults those of this run. At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
+``make checks-selftest`` plants one fault for each of the project's own checks and expects the check to exit 1 naming it. In the release runs of versions 1.2 and 1.3 the make target ran on the ECO database of version 1.0 (byte-identical to run r06's in 1.2, and in 1.3 to that of tag v1.2 built again beside it) with its views, and every planted fault was caught (12 of 12, runs/release-1.2.rst and runs/release-1.3.rst). In release 1.3 it also ran on the grade's databases and caught 12 of 12. Since version 1.4 the target also plants a low utilization target and a channel width off its setting into the floorplan check, on the flow's own floorplan, and reads the patched RTL for the reset faults of 1.3 and 1.4 (``VARIANT=eco1``, ``LAYOUT=compact``). Run on release 1.3's ECO 1 database with its views (``make VARIANT=eco1 checks-selftest CHECK_DB=... VIEWS_DIR=...``), it caught 14 of 14, and on run k03's database of version 1.4 with its views (``make LAYOUT=compact checks-selftest``) 14 of 14 as well, there with a target of 56% against the compact floorplan's 65.81% and a channel of 14 um against its 12 um. The table gives the lines of the 1.0 runs, and for the three floorplan faults those of the ECO 1 run. At release 1.1 the target had stopped on a faulty line of the Makefile, and the selftest script and the core-size fault were run by hand with the target's settings (runs/release-1.1.rst).
 
 .. list-table::
    :header-rows: 1

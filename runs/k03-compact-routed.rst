@@ -155,4 +155,4 @@ The check took the endpoints of shift.sdc's held-word exception from OpenSTA's t
    reset xcheck: 0 failure(s) on /work/main/build/eco1/src
    views: 0 failed in 526 s
 
-The stage spread after routing is 29.4 ps against 56.4 ps on the tree, and the utilization after the ECO is 68.68% of the core, against 59.23% in 1.0. ``make LAYOUT=compact checks-selftest`` was not run on k03's database; the release runs it.
+The stage spread after routing is 29.4 ps against 56.4 ps on the tree, and the utilization after the ECO is 68.68% of the core, against 59.23% in 1.0. ``make LAYOUT=compact checks-selftest`` on k03's database caught all 14 planted faults (doc/verification.rst).
