@@ -910,7 +910,7 @@ Version 1.4: compact derivative
 
 Version 1.4 is the function of version 1.3 (the frozen RTL with eco/rtl.patch, design_eco1.json and its traces) laid out afresh from synthesis in a smaller outline, at 850 MHz and with every limit of 1.0 except the die area. The RTL, testbench, traces, model, generator, SDC files, synthesis script and the patches of ECO 1 are those of 1.3 and stay locked, so the derivative changes only the floorplan, the power grid, the flow settings and its own sign-off configuration. Versions 1.0, 1.3 and the 1.0 GHz grade are built as before and do not change.
 
-The derivative's netlist is ECO 1's (build/synth_eco1, 35,398 cells), and its flow settings lie in flow/compact/. ``make LAYOUT=compact <target>`` builds it in build/flow_compact, build/views_compact and build/checks_compact, and ``make signoff-compact`` runs its sign-off. Every figure that differs from 1.0 is one flow variable whose default in flow/config.mk is 1.0's value, so 1.0 and the grade rebuild unchanged.
+The derivative's netlist is ECO 1's (build/synth_eco1, 35,398 cells), and its flow settings lie in flow/compact/. ``make LAYOUT=compact <target>`` builds it in build/flow_compact, build/views_compact and build/checks_compact, and ``make signoff-compact`` runs its sign-off. Every figure of the floorplan that differs from 1.0 is one flow variable whose default in flow/config.mk is 1.0's value, and the clock-tree hook of the compact layout lies in flow/compact/, so 1.0 and the grade rebuild unchanged.
 
 .. list-table:: Settings of the compact layout
    :header-rows: 1
@@ -939,6 +939,12 @@ The derivative's netlist is ECO 1's (build/synth_eco1, 35,398 cells), and its fl
    * - ``MACRO_BAND_SHIFT`` (pitches of 2.16 um)
      - 0
      - 0
+   * - ``POST_CTS_TCL``
+     - flow/scripts/cts_finish.tcl
+     - flow/compact/cts_finish.tcl, which adds the stage balance (Closure, below)
+   * - ``STAGE_BALANCE_SPREAD_PS``
+     - not used
+     - 60
 
 Outline
 ~~~~~~~
