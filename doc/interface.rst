@@ -248,7 +248,7 @@ Requests meeting on one resource
    * - A report offered in U0, U1, U2 and U3 of a mispredict
      - U0: accepted, and undone by the restore. U1 and U2: not accepted (ready low). U3: accepted and applied after the restore.
    * - A resolve and a kill of one tag
-     - The first accepted ends the record. The back end must not send the second. If it does before the tag is given to a new request, it finds the tag free and is cancelled. After that it would end the new record, so the back end must never send it.
+     - The first accepted ends the record. The back end must not send the second. If it is accepted before the edge at which the tag is given to a new request, it finds the tag free and is cancelled. From that edge on it would end or corrupt the new record, so the back end must never send it.
    * - A resolve of a younger record in U1 or U2 of a mispredict or kill
      - Cancelled.
    * - A stall with a squash or a core reset
@@ -273,7 +273,7 @@ Requests meeting on one resource
 Registers
 ---------
 
-The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``apb_pready`` is registered, so every access has at least one wait-free access phase after its setup phase. An access completes at the first edge of its access phase at which ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle and 0 otherwise.
+The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``apb_pready`` is registered, so every access has at least one wait-free access phase after its setup phase. An access completes at the first edge of its access phase at which ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle and 0 otherwise. An APB reset clears them at the next ``pclk`` edge. A read returns the values that the registers hold in its setup phase.
 
 .. list-table::
    :header-rows: 1

@@ -153,7 +153,7 @@ A record ends in one of three ways:
 
 A resolve carries ``res_mispredict``, ``res_kill`` and ``res_train``. With ``res_kill``, the record and every younger one are freed, the tag's checkpoint is restored if it has been written since the tag was allocated, and no table is written. With ``res_mispredict`` (and no kill), the same happens and the tables are trained as below. Otherwise the tables alone are trained. Training happens only when ``res_train`` is 1, ``CTRL.ENABLE`` is 1 in the core's copy during U1, and the record is not marked flushed. The kind disables of U1 also apply to allocation. Every mispredict or kill that is not cancelled squashes the prediction pipeline, whether or not the checkpoint was written. Every block that can mispredict, conditional branches included, must hold a tag, so that its history can be restored. The fetch unit sets ``res_train`` only for blocks that end in an indirect branch, so that other blocks free their records without training the tables.
 
-A resolve is cancelled, with no table write, restore, squash or free of younger records, when its tag was free just before the edge that accepted it, or when it is accepted in U1 or U2 of a mispredict or kill (itself not cancelled) of an older record. ``fetch_req_ready`` is low in U1 and U2 of every mispredict and kill, so no tag is allocated while such a resolve can still be cancelled, and the ages of the records involved stay known.
+A resolve is cancelled, with no table write, restore, squash or free of younger records, when its tag was free just before the edge that accepted it and no request was given that tag at that edge, or when it is accepted in U1 or U2 of a mispredict or kill (itself not cancelled) of an older record. ``fetch_req_ready`` is low in U1 and U2 of every mispredict and kill, so no tag is allocated while such a resolve can still be cancelled, and the ages of the records involved stay known.
 
 Update
 ------
@@ -170,7 +170,7 @@ Chooser. When at least two kinds have providers and their targets are not all eq
 
 Base and chooser rows are addressed from ``res_pc``, which must equal the PC of the request. Tagged rows are addressed from the record.
 
-Writes. A row is written only when one of its fields changes. Each write sets the mask of the fields it changes, in three groups: bits 63 to 4 (parity, tag and target, always together), bits 3 to 2 and bits 1 to 0. A new entry always writes bits 63 to 4 and the counters that differ from the values read. A counter update therefore never writes the parity bit. A table is written at most once for each resolve, because a table is either a provider or a candidate. When an error injection is armed, the first write of a cycle that includes bits 63 to 4, in table order with the base table last, has its parity bit inverted, and the injection is disarmed. Walk writes never carry an injection.
+Writes. A row is written only when one of its fields changes. Each write sets the mask of the fields it changes, in three groups: bits 63 to 4 (parity, tag and target, always together), bits 3 to 2 and bits 1 to 0. A new entry always writes bits 63 to 4 and the counters that differ from the values read. A counter update therefore never writes the parity bit. A table is written at most once for each resolve, because a table is either a provider or a candidate. When an error injection is armed, the first write of a cycle that includes bits 63 to 4, in table order with the base table last, has its parity bit inverted, and the injection is disarmed. An injection is armed from the cycle after the core loads the word, and goes to the first such write whose U1 lies in that cycle or later. Walk writes never carry an injection.
 
 The LFSR has 16 bits, is shifted right, and XORs 16'hB400 into the shifted value when the bit shifted out is 1 (polynomial x^16 + x^14 + x^13 + x^11 + 1). Its reset value is 16'hACE1.
 
@@ -251,7 +251,7 @@ CTRL and the two commands (flush and error injection) cross to ``clk`` together 
 
 After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command written while the core is in reset or reloading is therefore dropped. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which the handshake is idle and no write of CTRL or of a command is in its setup or access phase. A write that starts a handshake also settles a pending reload or unasked word, because every word carries the current CTRL.
 
-``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. A core reset clears the count in one step, so a read in the two ``pclk`` cycles after it can return a value that the count never held. The core's load of a word is delayed by its two synchronizer flops and an edge-detect flop, so a new CTRL takes effect at the third ``clk`` edge after the ``pclk`` edge that raises the request. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
+``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. A core reset clears the count in one step, so a read in the two ``pclk`` cycles after it can return a value that the count never held. The APB reset clears both synchronizers, so a read whose setup phase falls in the first two ``pclk`` cycles after an APB reset ends returns 0 in BUSY and PARITY_ERRORS. The core's load of a word is delayed by its two synchronizer flops and an edge-detect flop, so a new CTRL takes effect at the third ``clk`` edge after the ``pclk`` edge that raises the request. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
 
 Modes and test
 --------------
