@@ -48,8 +48,9 @@ SIGNOFF_NAME := jubbah_itp_$(GRADE)
 FLOW_WORK := $(CURDIR)/build/$(or $(GRADE_WORK),flow_$(GRADE))
 endif
 # VARIANT=eco1 takes checks, views and sign-off to functional ECO 1
-# (version 1.3), made on the 1.0 database; eco is the hand-off of 1.0 and of
-# the grade
+# (version 1.3), made on the 1.0 database, and VARIANT=eco2 to functional
+# ECO 2, made on the databases of 1.3, the grade and the compact layout; eco
+# is the hand-off of 1.0, the grade and the compact layout
 VARIANT ?= eco
 ifeq ($(VARIANT),eco1)
 ifneq ($(GRADE)$(LAYOUT),)
@@ -57,13 +58,21 @@ $(error VARIANT=eco1 is made on the 1.0 database only)
 endif
 SIGNOFF_NAME := jubbah_itp_eco1
 endif
+ifeq ($(VARIANT),eco2)
+SIGNOFF_NAME := $(SIGNOFF_NAME)_eco2
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-BUILD_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(LAYOUT),_$(LAYOUT))$(if $(filter eco1,$(VARIANT)),_eco1)
+VARIANT_SUFFIX := $(if $(filter eco1 eco2,$(VARIANT)),_$(VARIANT))
+BUILD_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(LAYOUT),_$(LAYOUT))$(VARIANT_SUFFIX)
 VIEWS_DIR := $(CURDIR)/build/views$(BUILD_SUFFIX)
 CHECKS_WORK := $(CURDIR)/build/checks$(BUILD_SUFFIX)
-VARIANT_SUFFIX := $(if $(filter eco1,$(VARIANT)),_eco1)
-# ECO 1 and the compact layout carry the patched RTL of build/eco1/src
-PATCHED_RTL := $(if $(filter eco1,$(VARIANT))$(LAYOUT),1)
+# ECO 1 and the compact layout carry the patched RTL of build/eco1/src, and
+# ECO 2 that of build/eco2/src, or of build/eco2_1000/src for the grade
+PATCHED_SRC = $(if $(filter eco2,$(VARIANT)),$(if $(GRADE),$(ECO2_GRADE_SRC),$(ECO2_SRC)),$(if $(filter eco1,$(VARIANT))$(LAYOUT),$(ECO1_SRC)))
+PATCHED_SRC_TARGET := $(if $(filter eco2,$(VARIANT)),eco2-src,$(if $(filter eco1,$(VARIANT))$(LAYOUT),eco1-src))
+# the variant that make signoff goes on to: ECO 1 after 1.0, and ECO 2 after
+# 1.3, the grade and the compact layout
+NEXT_VARIANT := $(if $(filter eco2,$(VARIANT)),,$(if $(filter eco1,$(VARIANT))$(GRADE)$(LAYOUT),eco2,eco1))
 
 include flow/synth.mk
 
@@ -160,22 +169,23 @@ eco: gds
 
 # The sign-off command and the project's own checks both run, and the
 # target fails if either does.
-# For 1.0 the target goes on to functional ECO 1, made on the database just
-# signed off, and signs that off too.
+# The target then goes on to the functional ECO made on the database just
+# signed off (ECO 1 on 1.0, ECO 2 on 1.3, the grade and the compact layout),
+# and signs that off too.
 signoff: $(VARIANT) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(if $(GRADE)$(LAYOUT)$(filter eco1,$(VARIANT)),,$(MAKE) --no-print-directory VARIANT=eco1 signoff || status=1;) \
+	$(if $(NEXT_VARIANT),$(MAKE) --no-print-directory VARIANT=$(NEXT_VARIANT) signoff || status=1;) \
 	exit $$status
 
 # CI: the flow to placement and the function checks of 1.0, the grade and
 # the ECO side by side, each target's output held until it ends. The flow's
 # own steps must run one after the other, so the stages are made with -j1.
-.PHONY: ci-flow ci-function ci-grade ci-eco1 ci-compact
+.PHONY: ci-flow ci-function ci-grade ci-eco1 ci-eco2 ci-compact
 ci:
-	$(MAKE) --no-print-directory eco1-src
-	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-flow ci-function ci-grade ci-eco1 ci-compact
+	$(MAKE) --no-print-directory eco1-src eco2-src
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-flow ci-function ci-grade ci-eco1 ci-eco2 ci-compact
 	scripts/reset_xcheck.sh
 
 ci-flow:
@@ -198,6 +208,7 @@ ci-grade:
 ci-compact:
 	$(MAKE) --no-print-directory -j1 LAYOUT=compact global-place
 	signoff run signoff/jubbah_itp_compact.toml -j 2 --only lock,design --out build/ci/compact
+	signoff run signoff/jubbah_itp_compact_eco2.toml -j 2 --only lock,design --out build/ci/compact_eco2
 	signoff run signoff/jubbah_itp_compact.toml -j 2 --early build/flow_compact/results/asap7/jubbah_itp/base/3_3_place_gp.odb \
 		--out build/ci/compact_early
 
@@ -205,33 +216,46 @@ ci-eco1: cases-eco1-check
 	python3 -m unittest discover -s $(ECO1_SRC)/model -p 'test_*.py'
 	signoff run signoff/jubbah_itp_eco1.toml -j 2 --only lock,design,bench --out build/ci/eco1
 
+# ECO 2 on 1.3 and on the grade; the compact layout's ECO 2 has the bench of
+# 1.3's
+ci-eco2: cases-eco2-check
+	python3 -m unittest discover -s $(ECO2_SRC)/model -p 'test_*.py'
+	python3 -m unittest discover -s $(ECO2_GRADE_SRC)/model -p 'test_*.py'
+	signoff run signoff/jubbah_itp_eco2.toml -j 2 --only lock,design,bench --out build/ci/eco2
+	signoff run signoff/jubbah_itp_1000_eco2.toml -j 2 --only lock,design,bench --out build/ci/eco2_1000
+
 # Functional ECO 1 (version 1.3, CTRL.ALLOC_OFF) on the 1.0 database. The
 # RTL, model and generator of 1.0 stay as released; the patches in eco/ are
 # applied to copies in build/eco1/src, which design_eco1.json names.
 ECO1_SRC := build/eco1/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco1-src synth-eco1
-# The copies are written to a folder of their own and replace the current
-# ones only when they differ, so that builds running side by side can read
-# build/eco1/src while another one makes it.
-eco1-src:
-	mkdir -p $(dir $(ECO1_SRC))
-	new=$$(mktemp -d $(ECO1_SRC).XXXXXX) && \
+
+# Copies of the 1.0 sources (1) with patches (2) applied. They are written to
+# a folder of their own and replace the current ones only when they differ,
+# so that builds running side by side can read them while another one makes
+# them. design.json is the 1.0 design description, whose RTL paths then name
+# the patched copies, for scripts that read the sources from a root
+# (scripts/reset_xcheck.sh).
+define patched_copy
+	mkdir -p $(dir $(1))
+	new=$$(mktemp -d $(1).XXXXXX) && \
 	mkdir -p $$new/tests && \
 	cp -r rtl model $$new/ && \
 	cp tests/gen_cases.py $$new/tests/ && \
 	cp design.json $$new/ && \
-	for patch in $(ECO1_PATCHES); do \
+	for patch in $(2); do \
 		patch --quiet --strip=1 --fuzz=0 --no-backup-if-mismatch --directory=$$new < $$patch || exit 1; \
 	done && \
-	if diff -r -q $$new $(ECO1_SRC) >/dev/null 2>&1; then \
+	if diff -r -q $$new $(1) >/dev/null 2>&1; then \
 		rm -rf $$new; \
 	else \
-		rm -rf $(ECO1_SRC) && mv $$new $(ECO1_SRC); \
+		rm -rf $(1) && mv $$new $(1); \
 	fi
-	@# design.json is the 1.0 design description, whose RTL paths then name
-	@# the patched copies, for scripts that read the sources from a root
-	@# (scripts/reset_xcheck.sh)
+endef
+
+eco1-src:
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES))
 
 # the patched RTL through the 1.0 synthesis script
 synth-eco1: eco1-src
@@ -253,7 +277,24 @@ cases-check:
 	diff -r tests/cases/1176ps build/cases/1176ps
 	diff -r tests/cases/1000ps build/cases/1000ps
 
-# the ECO's traces, from the patched model and generator
+# Functional ECO 2 (register writes in a held core reset). The patches in
+# eco/eco2/ are applied after those of ECO 1 for 1.3 and the compact layout
+# (build/eco2/src, design_eco2.json), and alone for the grade
+# (build/eco2_1000/src, design_1000_eco2.json).
+ECO2_SRC := build/eco2/src
+ECO2_GRADE_SRC := build/eco2_1000/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+.PHONY: eco2-src synth-eco2
+eco2-src:
+	$(call patched_copy,$(ECO2_SRC),$(ECO1_PATCHES) $(ECO2_PATCHES))
+	$(call patched_copy,$(ECO2_GRADE_SRC),$(ECO2_PATCHES))
+
+# the patched RTL through the synthesis of 1.0, or of the grade
+synth-eco2: eco2-src
+	$(MAKE) --no-print-directory LAYOUT= VARIANT=eco SYNTH_DIR=build/synth$(if $(GRADE),_$(GRADE))_eco2 \
+		SYNTH_DESIGN=design$(if $(GRADE),_$(GRADE))_eco2.json FLOW_WORK=$(CURDIR)/build/eco2$(if $(GRADE),_$(GRADE)) synth
+
+# the ECOs' traces, from the patched models and generators
 .PHONY: cases-eco1 cases-eco1-check
 cases-eco1: eco1-src
 	python3 $(ECO1_SRC)/tests/gen_cases.py --period-ps 1176 --out tests/cases/eco1
@@ -264,6 +305,21 @@ cases-eco1-check: eco1-src
 		|| { cat build/eco1/cases.log; exit 1; }
 	tail -n 1 build/eco1/cases.log
 	diff -r tests/cases/eco1/1176ps build/eco1/cases/1176ps
+
+.PHONY: cases-eco2 cases-eco2-check
+cases-eco2: eco2-src
+	python3 $(ECO2_SRC)/tests/gen_cases.py --period-ps 1176 --out tests/cases/eco2
+	python3 $(ECO2_GRADE_SRC)/tests/gen_cases.py --period-ps 1000 --out tests/cases/eco2
+
+cases-eco2-check: eco2-src
+	rm -rf build/eco2/cases
+	python3 $(ECO2_SRC)/tests/gen_cases.py --period-ps 1176 --out build/eco2/cases > build/eco2/cases.log \
+		|| { cat build/eco2/cases.log; exit 1; }
+	python3 $(ECO2_GRADE_SRC)/tests/gen_cases.py --period-ps 1000 --out build/eco2/cases >> build/eco2/cases.log \
+		|| { cat build/eco2/cases.log; exit 1; }
+	grep -v '^ ' build/eco2/cases.log | tail -n 2
+	diff -r tests/cases/eco2/1176ps build/eco2/cases/1176ps
+	diff -r tests/cases/eco2/1000ps build/eco2/cases/1000ps
 
 # stage recipes, run unconditionally
 .PHONY: do-synth do-floorplan do-place do-cts do-route do-gds do-eco
@@ -388,6 +444,28 @@ do-eco1:
 	$(call eco_route,$(ECO1_RESULTS),7_eco1_route)
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 
+# Functional ECO 2: the netlist change of eco/eco2/rtl.patch made on 1.3's
+# ECO 1 database, or on the hand-off database of the grade or of the compact
+# layout, routed incrementally, then extracted and streamed as for ECO 1.
+ECO2_BEFORE := $(if $(GRADE)$(LAYOUT),eco,eco1)
+ECO2_START := $(FLOW_WORK)/results/asap7/jubbah_itp/$(ECO2_BEFORE)
+ECO2_RESULTS := $(FLOW_WORK)/results/asap7/jubbah_itp/eco2
+ECO2_INPUTS := $(STAMPS)/$(ECO2_BEFORE) $(CURDIR)/build/eco2$(if $(GRADE),_$(GRADE))/stamps/synth eco/eco2/rtl.patch \
+	$(FLOW_FILES) $(BACKEND_FILES) flow/scripts/eco2.tcl flow/scripts/eco_route.tcl flow/scripts/global_route_setup.tcl
+.PHONY: eco2 do-eco2
+eco2: $(ECO2_BEFORE) synth-eco2
+	$(call stage,eco2,$(ECO2_INPUTS))
+
+do-eco2:
+	rm -rf $(ECO2_RESULTS) $(FLOW_WORK)/logs/asap7/jubbah_itp/eco2 $(FLOW_WORK)/reports/asap7/jubbah_itp/eco2
+	rm -f $(LOGS)/7_eco2*.log
+	mkdir -p $(ECO2_RESULTS)
+	$(call ORFS_RUN,flow/scripts/eco2.tcl,7_eco2) ECO2_ODB=$(ECO2_START)/6_final.odb \
+		ECO2_SPEF=$(ECO2_START)/6_final.spef ECO2_RESULTS=$(ECO2_RESULTS)
+	cp $(ECO2_START)/scan_chains*.txt $(ECO2_RESULTS)/
+	$(call eco_route,$(ECO2_RESULTS),7_eco2_route)
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
@@ -403,14 +481,14 @@ checks checks-selftest: export FLOORPLAN_UTILIZATION = $(call FLOW_SETTING,FLOOR
 checks-selftest: export VIEWS_DIR := $(VIEWS_DIR)
 checks-selftest: export SELFTEST_WORK := $(CHECKS_WORK)/selftest
 checks-selftest: MACRO_CHANNEL_WIDTH = $(call FLOW_SETTING,MACRO_CHANNEL_WIDTH)
-checks: $(if $(PATCHED_RTL),eco1-src)
+checks: $(PATCHED_SRC_TARGET)
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no flow database in $(RESULTS)"; exit 1; }
 	@test -n "$$FLOORPLAN_UTILIZATION" || { echo "FAIL checks: no FLOORPLAN_UTILIZATION in $(FLOW_CONFIG)"; exit 1; }
 	status=0; \
 	scripts/check_targets.tcl $(CHECK_DB) $(CHECK_SPEF) || status=1; \
 	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECKS_WORK)/scan || status=1; \
 	scripts/check_shift_capture.tcl $(CHECK_DB) || status=1; \
-	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh $(if $(PATCHED_RTL),$(ECO1_SRC)) || status=1; \
+	RESET_XCHECK_WORK=$(CHECKS_WORK)/reset_xcheck scripts/reset_xcheck.sh $(PATCHED_SRC) || status=1; \
 	python3 scripts/check_views.py $(VIEWS_DIR) $(HANDOFF)/6_final.odb $(HANDOFF)/6_final.spef \
 		--sdc $(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc --signoff $(CURDIR)/build/signoff/$(SIGNOFF_NAME) \
 		--work $(CHECKS_WORK)/views || status=1; \
@@ -420,11 +498,11 @@ checks: $(if $(PATCHED_RTL),eco1-src)
 # planted off the configuration: a utilization target 10 points low, and a
 # channel width 2 um off its setting.
 SELFTEST_UTILIZATION = $(shell echo $$(( $(FLOORPLAN_UTILIZATION) - 10 )))
-checks-selftest: $(if $(PATCHED_RTL),eco1-src)
+checks-selftest: $(PATCHED_SRC_TARGET)
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks-selftest: no flow database in $(RESULTS)"; exit 1; }
 	@test -n "$$FLOORPLAN_UTILIZATION" || { echo "FAIL checks-selftest: no FLOORPLAN_UTILIZATION in $(FLOW_CONFIG)"; exit 1; }
 	status=0; \
-	scripts/checks_selftest.sh $(CHECK_DB) $(if $(PATCHED_RTL),$(ECO1_SRC)) || status=1; \
+	scripts/checks_selftest.sh $(CHECK_DB) $(PATCHED_SRC) || status=1; \
 	if $(call ORFS_RUN,flow/scripts/core_size.tcl,2_0_core_size_fault) \
 			FLOORPLAN_UTILIZATION=$(SELFTEST_UTILIZATION) >/dev/null 2>&1; then \
 		echo "FAIL core_size at a $(SELFTEST_UTILIZATION)% target: not caught"; status=1; \

@@ -366,3 +366,43 @@ The plan of version 1.4 (version 1.3's function laid out afresh in a 2:1 outline
      - Serious
      - scripts/check_shift_capture.tcl walks the netlist forward from the held word to every register, clock gate and macro input clocked from ``clk``, past cells that the case analysis holds constant. On 1.0's database it finds 360 endpoints where the paths gave 352, and proves all of them.
      - ``make LAYOUT=compact checks`` (run k03); the check on 1.0's, the grade's and ECO 1's release 1.3 databases; ``checks-selftest`` with ``scan_en`` at 0
+
+Functional ECO 2 (register writes in a held core reset)
+-------------------------------------------------------
+
+The changed plan of ECO 2 (Register crossing, the wait states of Registers, and the ready outputs after a core reset in doc/integration.rst) was reviewed against the requirements and the changed plan only, with cases of short and long resets of either domain, writes in every phase of a handshake in flight, CTRL written several times in one reset, and clock ratios. Writes in a held reset stay bounded, their commands are dropped, the reload takes the last CTRL, and a stream of writes cannot hold back the reload, because each write's word serves as the reload. The cases that the plan did not meet or left open follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``apb_presetn`` is released after the walk, and a write of CTRL or of a command is in its setup phase in the first ``pclk`` cycle after the synchronized APB reset ends. The unasked word cannot start while that write is in progress, so the write's word becomes the reload one ``pclk`` cycle later, and the ready outputs rise up to four ``pclk`` and three ``clk`` cycles after the release, not three and three as stated.
+     - Minor
+     - doc/integration.rst gives four ``pclk`` cycles and three ``clk`` cycles (under 38 ``clk`` cycles at 850 MHz and 44 at 1.0 GHz), plus one cycle of each clock for a synchronizer that settles late.
+     - reasoning only: no run has a write in the first cycle after an APB reset while the core waits for its reload
+   * - H2
+     - Each leg of the handshake can take up to four ``clk`` periods (the crossing's one-period bound, the wait for the capturing edge, the second flop, and the acknowledge's crossing), so five wait states need ``clk`` more than four times as fast as ``pclk``, not three. At three times as fast, a write can see seven wait states.
+     - Minor
+     - The wait-state rule in doc/interface.rst gives "more than four times as fast". The ratio is 8.5 at 850 MHz and 10 at 1.0 GHz.
+     - the ``resets`` run, which holds every write in a held core reset to five wait states
+   * - H3
+     - The plan did not say whether the core reset clears the edge-detect flop behind the request synchronizer. Either way fits the interface, but the two differ at the ports when a synchronized request is high as the reset ends and a FLUSH follows, so a cycle-exact testbench could not be written from the plan.
+     - Minor
+     - Register crossing states that the core reset clears the flop, so such a request loads its word at the first ``clk`` edge after the reset, as the reload. Clocks and resets names the request synchronizer as the one exception to the synchronous resets.
+     - the model and the ``resets`` run
+   * - H4
+     - A FLUSH whose setup phase falls in a held reset can complete after the reset has ended and the reload has been loaded, and then starts a walk after the reset walk, while the interface's row spoke of a command "written while the core is in reset".
+     - Minor
+     - The interface's row is decided by the edge at which the write completes: a command whose write completes in the reset or before the reload is dropped, and one that completes after the reload is carried out.
+     - the ``resets`` run, whose writes all complete in the reset
+   * - H5
+     - A command written just before a core reset, whose word the core has not loaded when the reset takes hold, is dropped, which no document said. For ERRINJ the plan's advice to write a dropped injection again cannot be followed, because software cannot see the loss.
+     - Minor
+     - A row of the interface's table gives the case, and says that an error injection is written once ``STATUS.BUSY`` reads 0 after a core reset.
+     - not tested: the testbench has no case of a command overtaken by a core reset

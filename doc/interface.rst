@@ -261,8 +261,10 @@ Requests meeting on one resource
      - No request or resolve is accepted until the walk (128 cycles) and the CTRL reload have ended. A report is accepted after the walk.
    * - The first cycle after an APB reset ends
      - An access is accepted normally. A write of CTRL or a command waits while the unasked word after the reset is in progress.
-   * - A command written while the core is in reset or reloading CTRL
-     - The write completes and the command is dropped (the core ignores FLUSH and INJECT until its reload has ended).
+   * - A write of a command that completes while the core is in reset or reloading CTRL
+     - The write completes after the wait states of Registers and the command is dropped (the core ignores FLUSH and INJECT until it has loaded its reload). A write whose setup phase falls in the reset but which completes after the reload is carried out.
+   * - A command whose word a core reset overtakes (the reset takes hold before the third ``clk`` edge after the write completes)
+     - Dropped. An error injection is therefore written once ``STATUS.BUSY`` reads 0 after a core reset.
    * - A read of a row that the walk writes at the same edge
      - The read counts as collided.
    * - A report of tag x accepted in the same cycle as the resolve of x
@@ -308,6 +310,6 @@ Other bits read 0. An access to another offset, or a write to STATUS, completes 
 
 ``CTRL.ALLOC_OFF`` exists in version 1.3 only. The 1.0 design of releases 1.0 to 1.3, and the 1.0 GHz grade, ignore bit 4 on a write and read it as 0. In 1.3 it resets to 0, so CTRL still resets to 0x1, and it reaches the core's copy of CTRL in the same word as the other bits, on a write and on the reload after a core reset alike. While the core's copy has ALLOC_OFF set in U1 of a training resolve, no new entry is written into any table: the tagged tables allocate nothing, the base table is not written on a miss, and no useful count is decremented by allocation. Providers, the base table on a hit and the chooser train as they do with the bit clear, and the LFSR steps on every resolve that would allocate with the bit clear. A pending error injection therefore waits for the next row write that is actually issued. The bit holds the tables' contents for debug while prediction and training of existing entries go on.
 
-Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle (the request is low and its synchronized acknowledge is low). Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
+Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle (the request is low and its synchronized acknowledge is low). Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge, so it waits for one handshake at most. With ``clk`` more than four times as fast as ``pclk`` that is at most five wait states, also while the core is held in reset. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
 
 The core applies a new CTRL from the cycle after it loads the word, several ``clk`` cycles after the write completes. A flush starts at the edge at which the word is loaded. The core's flip-flops are not visible at the ports, so the testbench derives that edge from the synchronizer depth given in the plan (Register crossing) and its own clock phases.

@@ -240,7 +240,7 @@ Clocks and resets
      - 100 MHz
      - APB registers, asynchronous to ``clk``
 
-``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through two-flop reset synchronizers in their own domain. In the ``shift`` mode (``scan_mode`` high) the synchronizers are bypassed. Every other flip-flop resets synchronously from its domain's synchronized reset. Every ready output is gated by its domain's synchronized reset, which asserts asynchronously, so no transfer completes at the edge at which a reset takes hold.
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through two-flop reset synchronizers in their own domain. In the ``shift`` mode (``scan_mode`` high) the synchronizers are bypassed. Every other flip-flop resets synchronously from its domain's synchronized reset, except the two flops of the core's request synchronizer (Register crossing). Every ready output is gated by its domain's synchronized reset, which asserts asynchronously, so no transfer completes at the edge at which a reset takes hold.
 
 A core reset alone clears histories, checkpoints, records, the pipeline, the LFSR and the parity count, and starts the initialization walk. The APB registers keep their values, and the core reloads its copy of CTRL from them before ``fetch_req_ready`` rises. An APB reset alone returns the registers to their reset values, and the core's copy follows as after a write. A reset of either domain alone never starts a flush.
 
@@ -249,7 +249,7 @@ Register crossing
 
 CTRL and the two commands (flush and error injection) cross to ``clk`` together as one held word: four CTRL bits, FLUSH and INJECT. The ``pclk`` side holds the word and raises a request. The ``clk`` side synchronizes the request in two flops, loads the whole word on its rising edge and returns the synchronized level as the acknowledge. The ``pclk`` side lowers the request when the synchronized acknowledge is high, and is idle again when it is low. A write of CTRL, of FLUSH with bit 0 set, or of ERRINJ with bit 0 set completes only when the handshake is idle, and starts one.
 
-After a core reset the core raises a reload request, which crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command written while the core is in reset or reloading is therefore dropped. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which the handshake is idle and no write of CTRL or of a command is in its setup or access phase. A write that starts a handshake also settles a pending reload or unasked word, because every word carries the current CTRL.
+A core reset raises the core's reload request at its first ``clk`` edge, and the request stays up until the core loads a word after the reset has ended. It crosses to ``pclk`` through a synchronizer. The ``pclk`` side answers it, when idle and with no write to complete, with a handshake whose word holds the current CTRL and no command. After an APB reset the ``pclk`` side sends such a word unasked. The core reset does not clear the request's synchronizer on the ``clk`` side, so a handshake runs to its end while the core is held in reset, as long as ``clk`` runs. The core takes no word then, and the ``pclk`` side answers the standing reload request with one handshake after another until the reset ends, so ``STATUS.PENDING`` reads 1 for most of a held core reset. The core reset clears the edge-detect flop, so a synchronized request that is high when the reset ends loads its word at the first ``clk`` edge after it. The first word that the core loads after the reset is its reload. The core ignores FLUSH and INJECT in every word that it loads while a reload is pending, so that a handshake cut by a core reset cannot start a walk. A command whose write completes while the core is in reset or reloading is therefore dropped, and so is one whose word a core reset overtakes before the core has loaded it. A CTRL written then reaches the core with the reload. A dropped flush is harmless, because the reset walk has cleared the tables and nothing trains before the reload ends, but a dropped injection must be written again. A reload or unasked word starts only at an edge at which the handshake is idle and no write of CTRL or of a command is in its setup or access phase. A write that starts a handshake also settles a pending reload or unasked word, because every word carries the current CTRL.
 
 ``STATUS.BUSY`` and the parity count cross to ``pclk`` through two-flop synchronizers, the count in Gray code. A core reset clears the count in one step, so a read in the two ``pclk`` cycles after it can return a value that the count never held. The APB reset clears both synchronizers, so a read whose setup phase falls in the first two ``pclk`` cycles after an APB reset ends returns 0 in BUSY and PARITY_ERRORS. The core's load of a word is delayed by its two synchronizer flops and an edge-detect flop, so a new CTRL takes effect at the third ``clk`` edge after the ``pclk`` edge that raises the request. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period.
 
@@ -1059,6 +1059,30 @@ The first placement (run k01) met setup with placement parasitics, and the densi
      - 86.87 mW (an estimate)
    * - register fanout
      - at most 16 loads
+
+ECO 2: register writes in a held core reset
+-------------------------------------------
+
+ECO 2 makes the register crossing behave as Register crossing (above) describes while the core is held in reset. Before it, the core reset also cleared the ``clk``-side synchronizer of the handshake request. A handshake started in a held core reset, by a write or by the reload request, then ended only after the reset, every later write of CTRL or of a command waited that long, and its command was carried out after the reset. ECO 2 is made on the hand-off databases of version 1.3 (its ECO 1 database), of the 1.0 GHz grade and of version 1.4, and each keeps its RTL, scripts and database as released, so that ``make`` rebuilds them. Version 1.0 is not mended on a database of its own. Version 1.3 with ECO 2 has its function, with ``CTRL.ALLOC_OFF`` at its reset value, in the same outline and pins.
+
+RTL
+~~~
+
+The change is eco/eco2/rtl.patch, which ties the reset of ``u_apb.u_request_sync`` to 0. ``make eco2-src`` applies the patches of ECO 1 and then those of eco/eco2/ to copies in build/eco2/src, for 1.3 and 1.4, and those of eco/eco2/ alone to copies in build/eco2_1000/src, for the grade. ``make synth-eco2`` and ``make GRADE=1000 synth-eco2`` run the synthesis of 1.0 and of the grade on them (build/synth_eco2, build/synth_1000_eco2). Synthesis then drives the D input of each of the two synchronizer flops from an inverter of the stage before it, where the released netlists have a NOR2 of that stage's inverted output and the core reset.
+
+Layout
+~~~~~~
+
+flow/scripts/eco2.tcl makes the change on the start database and writes the variant eco2. For each synchronizer flop it checks that the D input comes from a NOR2 whose one input is driven, through buffers, by the stage before it (``u_apb.apb_request`` or ``sync_first``) and whose other input is driven from the core reset synchronizer (``u_core_reset``). It then moves the reset input onto the data net, so that the gate inverts the data. No cell is added, removed or moved, and four nets change: the two data nets gain a pin and the two reset nets lose one. Those nets lose their wires and are routed globally again, and the detailed route and the fill run in flow/scripts/eco_route.tcl, as for ECO 1. The flow's final report and GDS steps then extract and stream the variant.
+
+``make eco2`` runs the stage on 1.3's ECO 1 database, and ``make GRADE=1000 eco2`` and ``make LAYOUT=compact eco2`` on the hand-off databases of the grade and of 1.4. ``VARIANT=eco2`` takes views, checks and sign-off to the variant.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+design_eco2.json names the RTL of build/eco2/src and the traces of tests/cases/eco2/1176ps, and design_1000_eco2.json the RTL of build/eco2_1000/src and the traces of tests/cases/eco2/1000ps. The model and the generator take the change through eco/eco2/model.patch and eco/eco2/gen_cases.patch, and ``make cases-eco2`` writes both sets (``make cases-eco2-check`` writes them again and compares). The ``resets`` run gains a held core reset, described in doc/verification.rst.
+
+signoff/jubbah_itp_eco2.toml, signoff/jubbah_itp_1000_eco2.toml and signoff/jubbah_itp_compact_eco2.toml include the limits of 1.3, of the grade and of 1.4. Each ``[frozen]`` table starts from the database on which the ECO is made and keeps ports, pin shapes, pin order, outline, placement and the clock tree with no exception. The ECO's own goals, set from the patch before its first layout run, are no cell moved, removed or added, and at most 25 nets rerouted (the four changed nets with room for neighbours that the router moves).
 
 Sign-off
 --------
