@@ -370,7 +370,7 @@ The plan of version 1.4 (version 1.3's function laid out afresh in a 2:1 outline
 Functional ECO 2 (register writes in a held core reset)
 -------------------------------------------------------
 
-The changed plan of ECO 2 (Register crossing, the wait states of Registers, and the ready outputs after a core reset in doc/integration.rst) was reviewed against the requirements and the changed plan only, with cases of short and long resets of either domain, writes in every phase of a handshake in flight, CTRL written several times in one reset, and clock ratios. Writes in a held reset stay bounded, their commands are dropped, the reload takes the last CTRL, and a stream of writes cannot hold back the reload, because each write's word serves as the reload. The cases that the plan did not meet or left open follow.
+The changed plan of ECO 2 (Register crossing, the wait states of Registers, and the ready outputs after a core reset in doc/integration.rst) was reviewed against the requirements and the changed plan only, with cases of short and long resets of either domain, writes in every phase of a handshake in flight, CTRL written several times in one reset, and clock ratios. Writes in a held reset stay bounded, their commands are dropped, the reload takes the last CTRL, and a stream of writes cannot hold back the reload, because each write's word serves as the reload. The cases that the plan did not meet or left open are H1 to H5. H6 was found while the testbench's case for ECO 2 was written.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +406,8 @@ The changed plan of ECO 2 (Register crossing, the wait states of Registers, and 
      - Minor
      - A row of the interface's table gives the case, and says that an error injection is written once ``STATUS.BUSY`` reads 0 after a core reset.
      - not tested: the testbench has no case of a command overtaken by a core reset
+   * - H6
+     - At power-up the register side's request flop holds an arbitrary value until ``apb_pclk`` has clocked the APB reset, and the request synchronizer, which the core reset no longer clears, follows it. If ``rst_n`` is released before that, the core can load an arbitrary held word as its reload, and CTRL is wrong until the register side sends its own word. Without ECO 2 the same happens when ``apb_pclk`` does not run at all before the release, and the synchronizer narrowed the case only to that.
+     - Minor
+     - doc/integration.rst requires ``apb_presetn`` to be asserted over at least two edges of a running ``apb_pclk`` before ``rst_n`` is released at power-up. The design is not changed.
+     - not tested: the testbench releases the APB reset first

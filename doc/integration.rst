@@ -348,7 +348,7 @@ Resets and interface rules
 
 Both resets are asserted asynchronously and released through two-flop synchronizers inside the block, so the chip needs no synchronizer of its own. Either reset may be used alone. What each reset clears, and what it does to the other domain, is defined in doc/plan.rst, Clocks and resets, and the behaviour of the ports around a reset in doc/interface.rst, Requests meeting on one resource. No port accepts a transfer while the logic behind it is in reset.
 
-After a core reset, ``fetch_req_ready`` and ``res_ready`` rise only when the register side has answered the CTRL reload, which needs ``apb_pclk`` running and ``apb_presetn`` released. They rise at most four ``apb_pclk`` cycles and three ``clk`` cycles (under 38 ``clk`` cycles at 850 MHz and 44 at 1.0 GHz) after the later of the walk's end and the release of ``apb_presetn``, plus one cycle of each clock where a synchronizer settles late. The fourth ``apb_pclk`` cycle is taken when a write of CTRL or of a command in the first cycle after the APB reset goes ahead of the unasked word. A write of CTRL or of a command completes only while ``clk`` runs. Neither clock may stop otherwise.
+After a core reset, ``fetch_req_ready`` and ``res_ready`` rise only when the register side has answered the CTRL reload, which needs ``apb_pclk`` running and ``apb_presetn`` released. They rise at most four ``apb_pclk`` cycles and three ``clk`` cycles (under 38 ``clk`` cycles at 850 MHz and 44 at 1.0 GHz) after the later of the walk's end and the release of ``apb_presetn``, plus one cycle of each clock where a synchronizer settles late. The fourth ``apb_pclk`` cycle is taken when a write of CTRL or of a command in the first cycle after the APB reset goes ahead of the unasked word. A write of CTRL or of a command completes only while ``clk`` runs. Neither clock may stop otherwise. At power-up, ``apb_presetn`` must be asserted over at least two edges of a running ``apb_pclk`` before ``rst_n`` is released, or the core can take a word that the register side never wrote as its reload.
 
 The fetch unit and the back end must keep the rules of doc/interface.rst. Transfers defines acceptance and the ready outputs. Resolves defines when a resolve or kill may be sent, in which order reports and resolves must come, and what may follow a mispredict or kill, and it gives the resolve delay at which the block sustains one update per cycle. Requests meeting on one resource gives the outcome of each collision. These rules are exact to the cycle at the block's ports. The register bus follows doc/interface.rst, Registers.
 

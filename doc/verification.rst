@@ -98,7 +98,7 @@ The runs are listed in design.json in this order. In the sign-off run on r06 the
      - The same traffic with every resolve three cycles after its delivery. The rates over a window of 1,350 cycles must be exactly 8/9.
      - R4
    * - ``resets``
-     - Core reset alone in mid-traffic, asserted inside a cycle with a request, a report and a resolve offered, and traffic offered from the first cycle after it. Core reset during a flush handshake (no second walk). APB reset alone with a CTRL write waiting, a read in the first cycle after it, and no walk after it. APB reset after a flush and after CTRL writes. A flush written during a core reset and an injection written during the reload (both dropped). CTRL writes back to back while the reload is due. Both resets together. The APB reset held for 200 cycles after the core reset ends, so that the reload ends after the walk and ``fetch_req_ready`` and ``res_ready`` rise in the cycle after the core loads the word. CTRL is checked through STATUS, reads of CTRL and the predictions.
+     - Core reset alone in mid-traffic, asserted inside a cycle with a request, a report and a resolve offered, and traffic offered from the first cycle after it. Core reset during a flush handshake (no second walk). APB reset alone with a CTRL write waiting, a read in the first cycle after it, and no walk after it. APB reset after a flush and after CTRL writes. A flush written during a core reset (dropped), and an injection written just after the reset, which waits for the reload's handshake and is then carried out. CTRL writes back to back while the reload is due. Both resets together. The APB reset held for 200 cycles after the core reset ends, so that the reload ends after the walk and ``fetch_req_ready`` and ``res_ready`` rise in the cycle after the core loads the word. CTRL is checked through STATUS, reads of CTRL and the predictions.
      - R6, R7, R14
    * - ``stall``
      - Random stalls, long and short stalls, stalls held across U0 to U2 of mispredicts, a stall with a core reset.
@@ -304,6 +304,29 @@ Version 1.4
 -----------
 
 Version 1.4 is version 1.3's function laid out afresh, so its configuration (signoff/jubbah_itp_compact.toml) names design_eco1.json: the same patched RTL, testbench and traces. Sign-off runs the bench, the gate-level runs, coverage and mutants on the compact layout's own netlists. CI runs the testbench of design_eco1.json once, for the ECO 1 configuration, and for the compact layout only the lock and design checks of its configuration, because the bench, coverage and mutant checks would repeat the same runs on the same RTL.
+
+ECO 2
+-----
+
+ECO 2 is verified by the same testbench on the RTL of build/eco2/src (1.3 and 1.4, design_eco2.json, traces in tests/cases/eco2/1176ps) and of build/eco2_1000/src (the grade, design_1000_eco2.json, traces in tests/cases/eco2/1000ps). The traces are written by tests/gen_cases.py with the patches of eco/eco2/, after those of ECO 1 for 1.3, which step the model with eco/eco2/model.patch (``make cases-eco2``, and ``make cases-eco2-check`` writes them again and compares). In the patched model the core reset no longer clears the request's synchronizer. Every trace but ``resets`` equals that of ECO 1 (1,176 ps) or of 1.0 (1,000 ps) beyond its first line.
+
+``resets`` differs from its step "core reset during a flush handshake" on: the handshake that the core reset used to cut now runs to its end, so the FLUSH write completes two ``pclk`` cycles later and the later steps move by 20 ns. A last step holds the core in reset for 833 ns (708 ``clk`` cycles at 1,176 ps) while ten writes go through: CTRL 0x3, FLUSH, ERRINJ, CTRL 0x9, FLUSH, ERRINJ, CTRL 0xE, FLUSH, CTRL 0xF and ERRINJ, with 0 to 8 idle ``pclk`` cycles before each, so that they meet the reload handshakes in different phases. The reset is released while the last word is still crossing, so that the ERRINJ in it is loaded as the reload. With CTRL 0xF only the base table trains, and a loop of three branches after the reset reads back its first trained row, so an armed injection would show as a miss and a parity error. The goals of the step are that every write completes in the reset with at most five wait states, that the ready outputs rise once, at the end of the walk (131 cycles after the release), that no injection is armed, that the core's copy of CTRL and a read of CTRL hold 0xF, that the loop hits, and that STATUS reads 0. The writes waited 0, 5, 5, 5, 0, 3, 3, 5, 2 and 5 cycles at both periods.
+
+.. list-table:: The new ``resets`` trace on the RTL with and without ECO 2 (Verilator, the bench's command)
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - 1.3 with ECO 2, 12 runs at 1,176 ps
+     - 12 of 12 passed in 2.6 s. ``resets`` runs 5,807 ``clk`` cycles in 0.23 s.
+   * - the grade's RTL with ECO 2, 11 runs at 1,000 ps
+     - 11 of 11 passed in 2.2 s
+   * - 1.3 without ECO 2, ``resets`` at 1,176 ps
+     - fails: ``MISMATCH 1383.332 ns apb_pready expected 0 actual 1`` in the flush-handshake step. Without a limit on mismatches, the last step adds nine ``apb_pready expected 1 actual 0`` lines from 5,433.332 ns and ``6353.332 ns apb_prdata expected f actual 3``.
+   * - the grade's RTL without ECO 2, ``resets`` at 1,000 ps
+     - fails in the same way, from 1,193.332 ns
+
+A copy of the patched RTL in which the reload word's injection is not dropped fails the new step (``6344.519 ns pred_hit expected 1 actual 0``), and no other run catches that fault. A copy in which the reload word's flush is not dropped is caught only by the older step "commands during a core reset", because no FLUSH word of the new step is still crossing at the release. The copies are not kept. These cases are not tested: a write whose setup phase falls in the reset but which completes after the reload, a CTRL write still waiting when the reset ends, an APB reset during a held core reset, a command whose word a core reset overtakes (doc/design_review.rst, H5), a write in the first cycle after an APB reset while the core waits for its reload (H1), and a power-up at which ``rst_n`` is released before ``apb_pclk`` has clocked the APB reset (doc/integration.rst, Resets and interface rules). The testbench releases the APB reset first, so it never shows the last case.
 
 Bench change after the first routed database
 --------------------------------------------
