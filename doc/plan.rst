@@ -1089,7 +1089,7 @@ Sign-off
 
 The sign-off configuration is signoff/jubbah_itp.toml. It includes the limits of this specification from signoff/jubbah_itp.limits.toml, which the project does not change: the cell ceiling, the 3% drop, the routing layers, the macro power, the clocks, the port budgets and the goals. The configuration adds what follows the implementation: the synthesized netlist, the final database and the GDS, the two modes with their SDC files, the project's model of the macro (macros/fakeregfile_128x64.v), the scan logic inserted on the layout, every crossing with its reason, and the allowed unread inputs, constant outputs and lockup latches. Each check that does not pass yet stands in signoff/pending with its cause.
 
-``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. It then makes version 1.3 on that database and runs ``signoff run signoff/jubbah_itp_eco1.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade with signoff/jubbah_itp_1000.toml, and ``make signoff-compact`` for version 1.4 with signoff/jubbah_itp_compact.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. It also writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the testbench once on each period's ``workload`` trace at the other period, where it must stop (scripts/bench_period_check.sh). For version 1.3 it writes the ECO's traces again and compares them (``make cases-eco1-check``), runs the patched model's self-test and the ECO configuration's lock, design and bench checks. It takes the compact layout through global placement and scan stitching with the floorplan and scan checks, and runs ``signoff run --early`` on that placed database and the lock and design checks of signoff/jubbah_itp_compact.toml. The compact layout's testbench is ECO 1's, with the same RTL, traces and design description, so CI runs it once for both. The flow and the function checks of the four configurations run side by side. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
+``make signoff`` rebuilds every stage from synthesis to the GDS and the ECO, and runs ``signoff run signoff/jubbah_itp.toml``. It then makes version 1.3 on that database and runs ``signoff run signoff/jubbah_itp_eco1.toml``, and makes ECO 2 on 1.3 and runs ``signoff run signoff/jubbah_itp_eco2.toml``. ``make signoff-1000`` does the same for the 1.0 GHz grade and its ECO 2 with signoff/jubbah_itp_1000.toml and signoff/jubbah_itp_1000_eco2.toml, and ``make signoff-compact`` for the compact layout and its ECO 2 with signoff/jubbah_itp_compact.toml and signoff/jubbah_itp_compact_eco2.toml. ``make ci`` runs the sign-off command's lock, design and bench checks, the flow through placement, and ``signoff run --early`` on the placed database, and for the grade its lock, design and bench checks and ``signoff run --early`` on its synthesized netlist. It also writes both sets of traces again and compares them with the committed ones (``make cases-check``), and runs the testbench once on each period's ``workload`` trace at the other period, where it must stop (scripts/bench_period_check.sh). For version 1.3 it writes the ECO's traces again and compares them (``make cases-eco1-check``), runs the patched model's self-test and the ECO configuration's lock, design and bench checks. It takes the compact layout through global placement and scan stitching with the floorplan and scan checks, and runs ``signoff run --early`` on that placed database and the lock and design checks of signoff/jubbah_itp_compact.toml. The compact layout's testbench is ECO 1's, with the same RTL, traces and design description, so CI runs it once for both. For ECO 2 it writes both sets of traces again and compares them (``make cases-eco2-check``), runs both patched models' self-tests and the lock, design and bench checks of signoff/jubbah_itp_eco2.toml and signoff/jubbah_itp_1000_eco2.toml, and the lock and design checks of signoff/jubbah_itp_compact_eco2.toml, whose bench is that of 1.3 with ECO 2. The flow and the function checks run side by side in six jobs. The design is signed off when the whole run gives SIGNOFF PASS and the project's own scripts pass.
 
 .. list-table:: The project's own checks
    :header-rows: 1
