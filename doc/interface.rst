@@ -289,7 +289,7 @@ The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``ap
      - CTRL
      - read/write
      - 0x1
-     - bit 0 ENABLE, bit 1 GLOBAL_OFF, bit 2 PATH_OFF, bit 3 CALL_OFF, bit 4 ALLOC_OFF (version 1.3)
+     - bit 0 ENABLE, bit 1 GLOBAL_OFF, bit 2 PATH_OFF, bit 3 CALL_OFF, bit 4 ALLOC_OFF (versions 1.3 and 1.4)
    * - 0x04
      - FLUSH
      - write
@@ -308,7 +308,7 @@ The registers are in the ``pclk`` domain and are reached with APB (AMBA 3). ``ap
 
 Other bits read 0. An access to another offset, or a write to STATUS, completes with ``apb_pslverr`` high and has no effect.
 
-``CTRL.ALLOC_OFF`` exists in version 1.3 only. The 1.0 design of releases 1.0 to 1.3, and the 1.0 GHz grade, ignore bit 4 on a write and read it as 0. In 1.3 it resets to 0, so CTRL still resets to 0x1, and it reaches the core's copy of CTRL in the same word as the other bits, on a write and on the reload after a core reset alike. While the core's copy has ALLOC_OFF set in U1 of a training resolve, no new entry is written into any table: the tagged tables allocate nothing, the base table is not written on a miss, and no useful count is decremented by allocation. Providers, the base table on a hit and the chooser train as they do with the bit clear, and the LFSR steps on every resolve that would allocate with the bit clear. A pending error injection therefore waits for the next row write that is actually issued. The bit holds the tables' contents for debug while prediction and training of existing entries go on.
+``CTRL.ALLOC_OFF`` exists in versions 1.3 and 1.4. Version 1.0 and the 1.0 GHz grade ignore bit 4 on a write and read it as 0. It resets to 0, so CTRL still resets to 0x1, and it reaches the core's copy of CTRL in the same word as the other bits, on a write and on the reload after a core reset alike. While the core's copy has ALLOC_OFF set in U1 of a training resolve, no new entry is written into any table: the tagged tables allocate nothing, the base table is not written on a miss, and no useful count is decremented by allocation. Providers, the base table on a hit and the chooser train as they do with the bit clear, and the LFSR steps on every resolve that would allocate with the bit clear. A pending error injection therefore waits for the next row write that is actually issued. The bit holds the tables' contents for debug while prediction and training of existing entries go on.
 
 Wait states. In the setup phase and in every access phase in which ``apb_pready`` is low, ``apb_pready`` for the next cycle is 1 if the access is a read, an error, a write of FLUSH or ERRINJ with bit 0 clear, or a write of CTRL or of a command while the handshake is idle (the request is low and its synchronized acknowledge is low). Otherwise it is 0, so a command write waits for the previous handshake. A write has priority over a reload that is due at the same edge, so it waits for one handshake at most. With ``clk`` more than four times as fast as ``pclk`` that is at most five wait states, also while the core is held in reset. A write of CTRL, FLUSH with bit 0 set, or ERRINJ with bit 0 set starts a handshake at the edge where it completes, and CTRL reads back the new value from the next cycle.
 
