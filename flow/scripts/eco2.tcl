@@ -58,6 +58,33 @@ proc source_register {net} {
   }
 }
 
+# registers in the fan-in cone of a net, back to registers and ports
+proc cone_registers {net} {
+  set found {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo] && [dict size $seen] < 256} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set source [driver $net]
+    if {$source eq "NULL" || [dict exists $seen [[$source getInst] getName]]} {
+      continue
+    }
+    set inst [$source getInst]
+    dict set seen [$inst getName] 1
+    if {[regexp {^(DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend todo [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
 proc d_slack {register corner kind} {
   set path [find_timing_paths -to [get_pins "[$register getName]/D"] -path_delay $kind -corner $corner]
   return [format %.1f [get_property [lindex $path 0] slack]]
@@ -95,9 +122,10 @@ foreach {name data_name} $stages {
   if {$data_pin eq "NULL" || $reset_pin eq "NULL"} {
     utl::error FLW 624 "[$gate getName] does not join [$data_register getName] with another net"
   }
-  set reset_source [source_register [$reset_pin getNet]]
-  if {$reset_source eq "NULL" || ![string match {u_core_reset.*} [$reset_source getName]]} {
-    utl::error FLW 625 "[$gate getName]/[[$reset_pin getMTerm] getName] is not on the core reset"
+  # the reset is the synchronizer's output or, in scan mode, rst_n itself
+  set reset_cone [cone_registers [$reset_pin getNet]]
+  if {[lsearch -glob $reset_cone {u_core_reset.sync_second*}] < 0 || [llength $reset_cone] != 1} {
+    utl::error FLW 625 "[$gate getName]/[[$reset_pin getMTerm] getName] is not on the core reset (cone: $reset_cone)"
   }
   set data_net [$data_pin getNet]
   set reset_net [$reset_pin getNet]
