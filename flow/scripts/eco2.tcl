@@ -85,9 +85,14 @@ proc cone_registers {net} {
   return $found
 }
 
+# the worst slack into a register's D pin, or "no path" where no constrained
+# path ends there (the hold check of a crossing that func.sdc excludes)
 proc d_slack {register corner kind} {
-  set path [find_timing_paths -to [get_pins "[$register getName]/D"] -path_delay $kind -corner $corner]
-  return [format %.1f [get_property [lindex $path 0] slack]]
+  set path [lindex [find_timing_paths -to [get_pins "[$register getName]/D"] -path_delay $kind -corner $corner] 0]
+  if {$path eq "" || $path eq "NULL"} {
+    return "no path"
+  }
+  return "[format %.1f [get_property $path slack]] ps"
 }
 
 source [file join [file dirname [info script]] global_route_setup.tcl]
@@ -104,7 +109,7 @@ set touched {}
 foreach {name data_name} $stages {
   set register [find_inst $name]
   set data_register [find_inst $data_name]
-  note "[$register getName] D slack before: setup [d_slack $register slow max] ps (slow), hold [d_slack $register fast min] ps (fast)"
+  note "[$register getName] D slack before: setup [d_slack $register slow max] (slow), hold [d_slack $register fast min] (fast)"
   set gate [[driver [[$register findITerm D] getNet]] getInst]
   if {![regexp {^NOR2x} [[$gate getMaster] getName]]} {
     utl::error FLW 623 "[$register getName] is driven by [[$gate getMaster] getName], not a NOR2"
@@ -147,7 +152,7 @@ global_route -end_incremental -congestion_report_file $output/eco_congestion.rpt
 
 foreach {name data_name} $stages {
   set register [find_inst $name]
-  note "[$register getName] D slack after: setup [d_slack $register slow max] ps (slow), hold [d_slack $register fast min] ps (fast), start parasitics"
+  note "[$register getName] D slack after: setup [d_slack $register slow max] (slow), hold [d_slack $register fast min] (fast), start parasitics"
 }
 
 write_db $output/eco_groute.odb
