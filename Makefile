@@ -584,6 +584,16 @@ eco1-images: eco1
 			IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_eco1_$$name.png IMAGE_AREA="$${area//,/ }" || exit 1; \
 	done
 
+# pictures of functional ECO 2 with its two gates and the two request
+# synchronizer flops highlighted, 6 um around them
+.PHONY: eco2-images
+eco2-images: eco2
+	cells="$$(sed -n 's/^\(_[0-9]*_\) (NOR2.*/\1/p' $(ECO2_RESULTS)/eco2.rpt)"; \
+	[ $$(echo $$cells | wc -w) -eq 2 ] || { echo "FAIL eco2-images: no two gates in $(ECO2_RESULTS)/eco2.rpt"; exit 1; }; \
+	$(call ORFS_RUN,flow/scripts/eco1_image.tcl,8_4_eco2_image) IMAGE_ODB=$(ECO2_RESULTS)/6_final.odb \
+		IMAGE_FILE=$(FLOW_WORK)/jubbah_itp_eco2.png IMAGE_AREA=cells IMAGE_MARGIN=6 \
+		IMAGE_CELLS="$$cells u_apb.u_request_sync.sync_*"
+
 # cell density per region of the floorplan (north, south, channels, strips,
 # gaps) on the newest database unless CHECK_DB names one
 .PHONY: band-density

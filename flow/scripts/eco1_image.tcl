@@ -1,5 +1,7 @@
-# picture of the ECO database with the cells that the ECO added highlighted,
-# the whole die or the area that IMAGE_AREA gives (x1 y1 x2 y2 in um)
+# picture of an ECO database with the ECO's cells highlighted: those that
+# functional ECO 1 added, or the cells that the glob patterns of IMAGE_CELLS match. It shows the
+# whole die, the area that IMAGE_AREA gives (x1 y1 x2 y2 in um), or with
+# IMAGE_AREA "cells" the highlighted cells with IMAGE_MARGIN um around them.
 read_db $::env(IMAGE_ODB)
 if {![ord::openroad_gui_compiled]} {
   utl::error FLW 811 "this OpenROAD has no viewer, so no picture can be drawn"
@@ -7,15 +9,44 @@ if {![ord::openroad_gui_compiled]} {
 set ::image_file $::env(IMAGE_FILE)
 set ::image_area [expr {[info exists ::env(IMAGE_AREA)] ? $::env(IMAGE_AREA) : ""}]
 set ::added {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match eco1_* [$inst getName]] || [regexp {^u_apb\.(apb_ctrl\\\[4|apb_word\\\[6|core_ctrl\\\[4|apb_read_data\\\[4)} [$inst getName]]} {
-    lappend ::added [$inst getName]
+if {[info exists ::env(IMAGE_CELLS)]} {
+  # each entry is a glob pattern that must match at least one instance
+  foreach pattern $::env(IMAGE_CELLS) {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend ::added [$inst getName]
+        incr found
+      }
+    }
+    if {$found == 0} {
+      utl::error FLW 816 "no instance matches $pattern in $::env(IMAGE_ODB)"
+    }
+  }
+} else {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco1_* [$inst getName]] || [regexp {^u_apb\.(apb_ctrl\\\[4|apb_word\\\[6|core_ctrl\\\[4|apb_read_data\\\[4)} [$inst getName]]} {
+      lappend ::added [$inst getName]
+    }
   }
 }
 if {[llength $::added] == 0} {
   utl::error FLW 812 "no cell of the ECO in $::env(IMAGE_ODB)"
 }
 utl::info FLW 813 "[llength $::added] cells highlighted"
+if {$::image_area eq "cells"} {
+  set margin $::env(IMAGE_MARGIN)
+  set xs {}
+  set ys {}
+  foreach name $::added {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    lappend ys [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  }
+  set ::image_area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  utl::info FLW 817 "picture of the area $::image_area um"
+}
 gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   # cell outlines only, so that the highlighted cells stand out
