@@ -325,3 +325,14 @@ One row for each run that decided something. Each slack figure names the tool th
      - 38,065
      - 6,475.2
      - k03-compact-routed.rst
+   * - e03
+     - functional ECO 2 on 1.3, the grade and 1.4, every stage rebuilt in a clean clone (commits 88b508f and 05010c0)
+     - every stage, ECO 2 routed and extracted, views, sign-off (SIGNOFF PASS for all three, figures recorded), project checks
+     - +28.2 / +27.9 / +29.3 (sign-off, extracted)
+     - 0.0
+     - +2.2 / +2.1 / +2.3 (FF, sign-off, extracted)
+     - 0
+     - 0 router violations; drc check passes
+     - 37,305 / 37,615 / 38,065
+     - 6,389.1 / 6,426.5 / 6,475.2
+     - e03-eco2.rst
