@@ -1084,6 +1084,8 @@ design_eco2.json names the RTL of build/eco2/src and the traces of tests/cases/e
 
 signoff/jubbah_itp_eco2.toml, signoff/jubbah_itp_1000_eco2.toml and signoff/jubbah_itp_compact_eco2.toml include the limits of 1.3, of the grade and of 1.4. Each ``[frozen]`` table starts from the database on which the ECO is made and keeps ports, pin shapes, pin order, outline, placement and the clock tree with no exception. The ECO's own goals, set from the patch before its first layout run, are no cell moved, removed or added, and at most 25 nets rerouted (the four changed nets with room for neighbours that the router moves).
 
+In run e03 (runs/e03-eco2.rst) the stage moved the two gate inputs on each of the three databases. The detailed route ended with no violation, and each configuration gave SIGNOFF PASS. Frozen found 0 changes, and 0 cells moved, removed or added and 3 nets rerouted met the goals. Setup at SS was +28.2 ps (1.3), +27.9 ps (the grade, at 1.000 ns) and +29.3 ps (1.4), and hold at FF +2.2, +2.1 and +2.3 ps. ``make VARIANT=eco2 checks``, with ``GRADE=1000`` and ``LAYOUT=compact`` too, passed. ``make VARIANT=eco2 eco2-images`` draws the changed cells.
+
 Sign-off
 --------
 

@@ -326,7 +326,7 @@ ECO 2 is verified by the same testbench on the RTL of build/eco2/src (1.3 and 1.
    * - the grade's RTL without ECO 2, ``resets`` at 1,000 ps
      - fails in the same way, from 1,193.332 ns
 
-On the traces of commit 0051c7c, ``signoff run signoff/jubbah_itp_eco2.toml`` passed the lock, design and bench checks (12 of 12 runs) and, in a run of its own, coverage (100% of lines and branches, with the exclusion of 1.0) and mutants (29 of 30 caught, the survivor of 1.0 in ``g_table[7].u_hash``, and 20 of 20 in control logic). signoff/jubbah_itp_1000_eco2.toml passed the lock, design and bench checks (11 of 11 runs).
+On the traces of commit 0051c7c, ``signoff run signoff/jubbah_itp_eco2.toml`` passed the lock, design and bench checks (12 of 12 runs) and, in a run of its own, coverage (100% of lines and branches, with the exclusion of 1.0) and mutants (29 of 30 caught, the survivor of 1.0 in ``g_table[7].u_hash``, and 20 of 20 in control logic). signoff/jubbah_itp_1000_eco2.toml passed the lock, design and bench checks (11 of 11 runs). In run e03 (runs/e03-eco2.rst) the full sign-off of the three ECO 2 configurations ran the bench, coverage, mutants and the gate-level runs on the routed ECO 2 netlists of 1.3, the grade and 1.4, and all passed with the figures above. The reset X check of ``make VARIANT=eco2 checks`` passed on the ECO 2 RTL.
 
 A copy of the patched RTL in which the reload word's injection is not dropped fails the new step (``6344.519 ns pred_hit expected 1 actual 0``), and no other run catches that fault. A copy in which the reload word's flush is not dropped is caught only by the older step "commands during a core reset", because no FLUSH word of the new step is still crossing at the release. The copies are not kept. These cases are not tested: a write whose setup phase falls in the reset but which completes after the reload, a CTRL write still waiting when the reset ends, an APB reset during a held core reset, a command whose word a core reset overtakes (doc/design_review.rst, H5), a write in the first cycle after an APB reset while the core waits for its reload (H1), and a power-up at which ``rst_n`` is released before ``apb_pclk`` has clocked the APB reset (doc/integration.rst, Resets and interface rules). The testbench releases the APB reset first, so it never shows the last case.
 
