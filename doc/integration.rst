@@ -745,3 +745,26 @@ The port budgets are those of 1.0, from the same SDC files. Sign-off's worst sla
 The ``clk`` tree reaches its 9,771 registers 283 to 358 ps after the port at SS and 162 to 211 ps at FF, and the ``pclk`` tree its 54 registers after 131 to 147 ps and 76 to 79 ps (scripts/check_targets.tcl with extracted parasitics). The chains hold 1,227 to 1,228 flops each in the order of scan_chains.txt beside the ECO database, and scripts/scan_shift.py shifted all eight without a wrong bit.
 
 One copy draws 86.87 mW on the ``workload`` run at TT, 72.08 mW of it in the macros, and the static drop is 1.95% on ``VDD`` and 2.32% on ``VSS``, both worst at the base table's macro. Both are estimates, as for 1.0, because the macros are counted at the kit's typical-only model plus 2.5 mW each. The worst setup slack is +29.4 ps at SS. The worst hold slack is +0.5 ps at SS, from ``scan_in[3]`` into the first flop of chain 3, and +2.3 ps at FF.
+
+ECO 2 (register writes in a held core reset)
+--------------------------------------------
+
+ECO 2 is made on the databases of 1.3, the 1.0 GHz grade and 1.4, and these three are the designs to place. Their register side behaves as doc/plan.rst, Register crossing, describes while the core is held in reset: a write of CTRL, FLUSH or ERRINJ completes within five wait states (with ``clk`` more than four times as fast as ``apb_pclk``) however long ``rst_n`` is held, its command is dropped, and the core takes the last CTRL written with its reload. The ECO moves one input of each of two gates and adds, removes and moves no cell. Ports, pin shapes, pin order, outline, supply grid and clock trees are those of the start databases. The figures below come from run e03 (runs/e03-eco2.rst).
+
+.. list-table:: Views of ECO 2
+   :header-rows: 1
+
+   * - Folder
+     - Design
+     - Make
+   * - build/views_eco2
+     - 850 MHz, version 1.3 with ECO 2
+     - ``make VARIANT=eco2 views``
+   * - build/views_1000_eco2
+     - 1.0 GHz grade with ECO 2
+     - ``make GRADE=1000 VARIANT=eco2 views``
+   * - build/views_compact_eco2
+     - 850 MHz, version 1.4 with ECO 2
+     - ``make LAYOUT=compact VARIANT=eco2 views``
+
+Against the views of its start database, each has a byte-identical LEF abstract and SDC view. Its netlist differs in the two gate inputs alone. Every number in the four Liberty models lies within 0.052 ps (or fF) of the start database's, so a chip timed with those models needs no new budget. The port slacks of sign-off equal the start databases' to 0.1 ps, as do power (86.86, 97.48 and 86.87 mW) and the static drop. The GDS and SPEF differ in the wires of the changed and rerouted nets.

@@ -1063,7 +1063,7 @@ The first placement (run k01) met setup with placement parasitics, and the densi
 ECO 2: register writes in a held core reset
 -------------------------------------------
 
-ECO 2 makes the register crossing behave as Register crossing (above) describes while the core is held in reset. Before it, the core reset also cleared the ``clk``-side synchronizer of the handshake request. A handshake started in a held core reset, by a write or by the reload request, then ended only after the reset, every later write of CTRL or of a command waited that long, and its command was carried out after the reset. ECO 2 is made on the hand-off databases of version 1.3 (its ECO 1 database), of the 1.0 GHz grade and of version 1.4, and each keeps its RTL, scripts and database as released, so that ``make`` rebuilds them. Version 1.0 is not mended on a database of its own. Version 1.3 with ECO 2 has its function, with ``CTRL.ALLOC_OFF`` at its reset value, in the same outline and pins.
+ECO 2 makes the register crossing behave as Register crossing (above) describes while the core is held in reset. In version 1.0, and in 1.3, the grade and 1.4 without ECO 2, the core reset also clears the ``clk``-side synchronizer of the handshake request. A handshake started in a held core reset, by a write or by the reload request, then ends only after the reset, every later write of CTRL or of a command waits that long, and its command is carried out after the reset. ECO 2 is made on the hand-off databases of version 1.3 (its ECO 1 database), of the 1.0 GHz grade and of version 1.4, and each keeps its RTL, scripts and database as released, so that ``make`` rebuilds them. Version 1.0 is not mended on a database of its own. Version 1.3 with ECO 2 has its function, with ``CTRL.ALLOC_OFF`` at its reset value, in the same outline and pins.
 
 RTL
 ~~~

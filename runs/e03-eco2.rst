@@ -260,9 +260,13 @@ The project's checks
 
 The stage spread of 1.4 is 28.9 ps here, against 29.4 ps on the rebuilt hand-off database and in run k03. S3's worst slack moved from 609.0 to 608.5 ps, and the worst setup slack from +29.36 to +29.34 ps. The cause was not traced. Both figures stay within their limits.
 
+Release bars and selftests
+--------------------------
+
+With the rows of runs/signoff.csv committed (aa6673c), the clone was moved to that commit. ``signoff run signoff/<configuration>.toml -j 8 --release``, each run into a folder of its own, gave SIGNOFF PASS with 29 checks passed, record among them, for all three: jubbah_itp_eco2 in 488 s, jubbah_itp_compact_eco2 in 479 s and jubbah_itp_1000_eco2 in 411 s. Lock was not applicable in these runs, as in every run of this record, because sign-off finds no locked limits beside a clone outside the project's checkout. In the checkout at 9f5162a, ``signoff run --only lock`` passed for each of the three configurations (2 of 2 items), and ``signoff lock`` gave LOCK PASS (0 of 70 locked files missing or changed, 0 pending rows off the locked list). ``make VARIANT=eco2 checks-selftest``, with ``LAYOUT=compact`` and with ``GRADE=1000``, caught 14 of 14 planted faults on each ECO 2 database (539, 526 and 537 s, side by side).
+
 What was not run
 ----------------
 
-- ``signoff run --release`` on the three ECO 2 configurations, and ``make VARIANT=eco2 checks-selftest``, were not run in this run.
 - The ECO 2 databases were not compared byte for byte with another build, and the rebuilt start databases were not compared with those of runs r06, e02, k03 or release 1.3, which no longer exist. Sign-off's record check against runs/signoff.csv stands in for that comparison.
 - Version 1.0 was not mended on a database of its own (doc/plan.rst, ECO 2).
