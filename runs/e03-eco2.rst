@@ -265,6 +265,11 @@ Release bars and selftests
 
 With the rows of runs/signoff.csv committed (aa6673c), the clone was moved to that commit. ``signoff run signoff/<configuration>.toml -j 8 --release``, each run into a folder of its own, gave SIGNOFF PASS with 29 checks passed, record among them, for all three: jubbah_itp_eco2 in 488 s, jubbah_itp_compact_eco2 in 479 s and jubbah_itp_1000_eco2 in 411 s. Lock was not applicable in these runs, as in every run of this record, because sign-off finds no locked limits beside a clone outside the project's checkout. In the checkout at 9f5162a, ``signoff run --only lock`` passed for each of the three configurations (2 of 2 items), and ``signoff lock`` gave LOCK PASS (0 of 70 locked files missing or changed, 0 pending rows off the locked list). ``make VARIANT=eco2 checks-selftest``, with ``LAYOUT=compact`` and with ``GRADE=1000``, caught 14 of 14 planted faults on each ECO 2 database (539, 526 and 537 s, side by side).
 
+CI
+--
+
+``.ci/run`` from a fresh clone of 9f5162a with an empty HOME passed in 524 s, with nothing else running on the machine.
+
 What was not run
 ----------------
 
