@@ -6,7 +6,7 @@ Run e03 is the first layout run of functional ECO 2 (register writes in a held c
 The build
 ---------
 
-The machine that held the earlier builds was replaced, so no database of an earlier run was at hand. Every stage was therefore built again from synthesis in one clean clone with an empty build folder, at eight threads per build: ``make eco2``, ``make LAYOUT=compact eco2`` and ``make GRADE=1000 eco2``. The three builds ran side by side. To avoid oversubscribing the 15 cores, the grade's build ran at the lowest scheduling priority (nice 19), so it took only the cycles that the other two left free. The sign-off runs and checks of the hand-off databases ran at nice 10 beside the ECO stages. The grade's stage times are therefore longer than its own work.
+The machine that held the earlier builds was replaced, so no database of an earlier run was at hand. Every stage was therefore built again from synthesis in one clean clone with an empty build folder, at eight threads per build: ``make eco2``, ``make LAYOUT=compact eco2`` and ``make GRADE=1000 eco2``. The three builds ran side by side. To avoid oversubscribing the 15 cores, the grade's build ran at the lowest scheduling priority (nice 19), so it took only the cycles that the other two left free. The sign-off runs and checks of the hand-off databases ran at nice 10 beside the ECO stages. The grade's stage times therefore include time spent waiting for the cores.
 
 The clone was made at commit 88b508f. The stages from synthesis to ``eco1`` ran there. The ``eco2`` stage stopped on 1.3's and the compact layout's databases (first attempt, below). The clone was then moved to 05010c0, whose only change is flow/scripts/eco2.tcl. ``make eco2`` found every earlier stage's inputs unchanged (the stamps hash the inputs' contents) and ran the ``eco2`` stage alone. The grade's build had not yet reached its ``eco2`` stage, which ran with the script of 05010c0. Sign-off, checks and pictures ran at 05010c0. In the clone, 47e344c's Makefile and flow/scripts/eco1_image.tcl stood in for 05010c0's. Those two files are not stage inputs, and only the target ``eco2-images`` differs.
 
@@ -135,7 +135,7 @@ The run
    _50906_ (NOR2x1_ASAP7_75t_L): B moved from reset_net_1_11 to _09280_
    u_apb.u_request_sync.sync_second$_DFF_P_ D slack after: setup 850.6 ps (slow), hold 23.9 ps (fast), start parasitics
 
-The slacks "before" include the paths from the core reset, which the change removes. The worst setup path into ``sync_second`` is then the one from ``sync_first``. The detailed route of the four nets ended with 0 violations in each layout after 4 min 21 s (1.3), 4 min 13 s (1.4) and 4 min 35 s (grade), and no pin without access point stopped it. Each stage took about 15 minutes, most of it in the route and in the final report and GDS steps.
+The slacks "before" include the paths from the core reset, which the change removes. The detailed route of the four nets ended with 0 violations in each layout after 4 min 21 s (1.3), 4 min 13 s (1.4) and 4 min 35 s (grade), and no pin without access point stopped it. Each stage took about 15 minutes in all.
 
 .. image:: img/e03-eco2-routed.png
 
@@ -240,7 +240,7 @@ Each ECO 2 netlist has the same port slacks as its start database to 0.1 ps, in 
 The project's checks
 --------------------
 
-``make VARIANT=eco2 checks``, ``make LAYOUT=compact VARIANT=eco2 checks`` and ``make GRADE=1000 VARIANT=eco2 checks`` passed. The grade's figures equal those of its rebuilt hand-off database (SLVT 0.64%, stage spread 72.6 ps, register fanout at most 14, chains of 1,226 to 1,227 flops). They ran check_targets.tcl, scan_shift.py on all eight chains, check_shift_capture.tcl, the reset X check on the ECO 2 RTL, and check_views.py on the views written from the ECO 2 databases:
+``make VARIANT=eco2 checks``, ``make LAYOUT=compact VARIANT=eco2 checks`` and ``make GRADE=1000 VARIANT=eco2 checks`` passed. They ran check_targets.tcl, scan_shift.py on all eight chains, check_shift_capture.tcl, the reset X check on the ECO 2 RTL, and check_views.py on the views written from the ECO 2 databases:
 
 .. code-block:: text
 
@@ -258,7 +258,7 @@ The project's checks
    stage balance        S2 582.2, S3 608.5, S4 579.6 ps, spread 28.9 ps       PASS
    register fanout      max 16 loads, 0 of 5718 over <= 24 loads              PASS
 
-The stage spread of 1.4 is 28.9 ps here, against 29.4 ps on the rebuilt hand-off database and in run k03. S3's worst slack moved from 609.0 to 608.5 ps, and the worst setup slack from +29.36 to +29.34 ps. The cause was not traced. Both figures stay within their limits.
+The grade's figures equal those of its rebuilt hand-off database (SLVT 0.64%, stage spread 72.6 ps, register fanout at most 14, chains of 1,226 to 1,227 flops). The stage spread of 1.4 is 28.9 ps here, against 29.4 ps on the rebuilt hand-off database and in run k03. S3's worst slack moved from 609.0 to 608.5 ps, and the worst setup slack from +29.36 to +29.34 ps. The cause was not traced. Both figures stay within their limits.
 
 Release bars and selftests
 --------------------------
